@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/rmt.toml
+
+export TMPDIR := /tmp
+
+.PHONY: all ci bench bench-signoff mutants model early check-floorplan signoff clean
+
+all: place
+
+# design, bench and lock through the sign-off command
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# the bench alone, for development
+bench:
+	bash scripts/bench.sh $(BUILD)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+include flow/flow.mk
+
+early: $(BUILD)/flow/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early
+
+ci: bench-signoff place early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/*

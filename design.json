@@ -1,0 +1,54 @@
+{
+  "top": "rmt",
+  "files": [
+    "rtl/rmt_sync.sv",
+    "rtl/rmt_reset_sync.sv",
+    "rtl/rmt_clock_gate.sv",
+    "rtl/rmt_sram.sv",
+    "rtl/rmt_ecc_encode.sv",
+    "rtl/rmt_ecc_decode.sv",
+    "rtl/rmt_slice.sv",
+    "rtl/rmt_walker_if.sv",
+    "rtl/rmt_port.sv",
+    "rtl/rmt_xbar.sv",
+    "rtl/rmt_scoreboard.sv",
+    "rtl/rmt_engine.sv",
+    "rtl/rmt_fabric_if.sv",
+    "rtl/rmt_apb.sv",
+    "rtl/rmt_regs.sv",
+    "rtl/rmt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rmt_tb",
+    "files": ["tb/rmt_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ecc",
+      "+test=reassign",
+      "+test=fills",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_random +seed=3",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/rmt_tb.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rmt_func.sdc"]},
+  "goal": {"figure": "bench_checks_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

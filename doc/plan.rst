@@ -1,0 +1,581 @@
+Page reverse-map tracker: specification
+=======================================
+
+The page reverse-map tracker checks each DRAM write of one memory-controller
+group against the owner of its page, so that a confidential VM's memory is
+written only under its own encryption key ID. The processor carries two
+trackers, one per memory-controller group, and serves 96 cores in 24 clusters.
+
+The tracker is a flat ASAP7 block at 1.125 GHz with about 48,000 standard cells
+and 16 single-port 256x64 SRAMs (``fakeram_256x64``). Its top module is
+``rmt``, signed off as one level named ``rmt`` in the modes ``func`` and
+``shift``. The one sizing parameter is ``SB_DEPTH``, the depth of the
+scoreboard.
+
+The pins, fields, registers and the rules seen at them are given in the
+interface specification. This document describes how the block meets them.
+
+Function
+--------
+
+Four memory-controller ports present write checks, one per port per cycle.
+A crossbar steers each check by page bits [1:0] to one of four slices. A slice
+holds a four-way set-associative part of the reverse-map table, one way per
+SRAM, indexed by page bits [9:2] and tagged by page bits [29:10]. It reads the
+four ways, corrects each word, compares tags and keys, and returns an allow,
+deny or miss verdict to the port.
+
+Misses are sent to the table walker, whose fills install entries. The
+reassignment engine changes the owner of a page on a command from the security
+processor. It blocks the page, flushes and purges it from the sharer clusters
+over the coherent fabric, waits for the earlier writes of the page to commit,
+and then writes the new owner. The scoreboard tracks each accepted check until
+it is denied, missed or committed. Configuration and status are reached over
+APB on their own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - ``rmt_port`` (x4)
+     - skid buffer, scoreboard reservations, verdict register, commit input
+   * - ``rmt_xbar``
+     - four round-robin arbiters, forward and return crossbars
+   * - ``rmt_slice`` (x4)
+     - SRAM slot scheduling, four ``rmt_sram`` ways, four ``rmt_ecc_decode``,
+       tag and key compare, verdict, MSHR, fill and engine writes through
+       ``rmt_ecc_encode``, table initialization, block copy
+   * - ``rmt_scoreboard``
+     - ``SB_DEPTH`` entries, four allocations, four verdict updates and four
+       commits per cycle, marking for the engine
+   * - ``rmt_engine``
+     - command decode, block register, lock, pass sequencer, final write
+   * - ``rmt_fabric_if``
+     - 24 per-cluster request flops, shared request data, acknowledge registers
+       and done flags
+   * - ``rmt_walker_if``
+     - miss arbiter over the slices, fill skid buffer and steering, joins
+   * - ``rmt_apb``
+     - APB completer in the ``pclk`` domain
+   * - ``rmt_regs``
+     - registers and counters in the core domain
+   * - ``rmt_sync``, ``rmt_reset_sync``, ``rmt_clock_gate``
+     - synchronizers and the clock gate wrapper
+
+Table entry
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [19:0]
+     - page tag, page[29:10]
+   * - [29:20]
+     - owner key ID
+   * - [53:30]
+     - sharer vector, bit 30 + c for cluster c
+   * - [55:54]
+     - state: 00 invalid, 01 valid, 10 and 11 treated as uncorrectable
+   * - [63:56]
+     - check bits
+
+The word is protected by a (64,56) Hsiao SEC-DED code. Eight check bits give
+C(8,3) = 56 distinct columns of weight 3, exactly one per data bit, and the
+check bits take the eight columns of weight 1. All columns have odd weight, so a
+single error gives a syndrome of odd weight and a double error one of nonzero
+even weight. The 176 ones spread evenly over the rows, so each syndrome bit is
+the parity of 21 data bits and its check bit, a 22-input XOR of five levels.
+Correction matches the syndrome against each column and inverts the bit that
+it names.
+
+The all-zero word is a codeword with state invalid, so initialization writes
+zeros. A word is correctable when its syndrome is zero or has weight 1 or 3
+(matching a column). Any other syndrome makes it uncorrectable, and so does a
+state of 10 or 11 after correction, because the tracker does not write those
+states. An uncorrectable way cannot give an allow.
+
+Check pipeline
+--------------
+
+A check is accepted at edge E0 and its verdict is sampled outside at E6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - Edge
+     - Register loaded
+     - Place
+   * - E0
+     - port skid buffer, scoreboard entry allocated
+     - south edge, at the port
+   * - E1
+     - slice request register, after round-robin arbitration and the forward
+       crossbar
+     - south end of the slice's channel
+   * - E2
+     - SRAM address sampled by the four ways
+     - the slice's quad
+   * - E3
+     - four corrected words and their error flags
+     - the slice's channel
+   * - E4
+     - verdict: tag and key compare, state, lock, block compare, MSHR
+       lookup and allocation
+     - south band below the quad
+   * - E5
+     - port verdict register, after the return crossbar
+     - south edge, at the port
+   * - E6
+     - verdict sampled by the memory controller
+     - 
+
+The uncontended latency is therefore 6 edges for all ports and slices, which
+leaves two stages of margin against the bound of 8. The two long wires, from
+port to slice and back, each have a stage of their own (E1 and E5), and the
+SRAM read and the correction share the E3 stage (see Timing budgets).
+
+A granted check never stalls, so each port's verdicts leave in acceptance order
+and at most one reaches a port per cycle. A port whose head check loses
+arbitration holds it, and its ready falls when the skid buffer fills.
+
+Each slice performs one SRAM operation per edge. Slots go, in order of priority,
+to initialization, the write of a read-modify-write, an engine access, a fill
+read and then checks. The slice decides from registered state, one cycle
+ahead, whether the slot two edges ahead is free for a check and tells the
+arbiter. A check is granted only into a free slot, so a granted check cannot
+lose its slot. At most one read-modify-write (a fill or the engine's final
+write) is in flight in a slice, and its write slot is reserved when its read is
+booked. There is no bypass from a pending write to a read, so a check that reads
+before a write sees the old word.
+
+Scoreboard
+----------
+
+An entry is FREE, RESERVED for a port, PENDING (accepted, no verdict yet) or
+ALLOWED (allowed, not yet committed). A deny or miss verdict frees it. An
+allowed entry is freed by the commit with its port and tag. A commit matches
+only ALLOWED entries, and frees one entry, the lowest if several match.
+
+A port accepts only while it holds a reserved entry, so the entry's loop
+bounds the rate. With commits two cycles after the verdict, one entry serves
+one check every 11 edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - E0
+     - check accepted with the port's reserved entry
+   * - E6
+     - verdict sampled outside, entry ALLOWED from the E5 register
+   * - E8
+     - commit sampled in the commit pin register (two cycles after E6)
+   * - E9
+     - entry freed
+   * - E10
+     - entry reserved for a port and that port's registered ready set
+   * - E11
+     - next check accepted with the entry
+
+At four checks per cycle, 11 edges x 4 ports = 44 entries must be in the loop,
+so full rate needs at least 44 entries. ``SB_DEPTH`` is 44 in the first
+synthesis and is then set within 44 to 48, not below 44. The value set after
+the first synthesis is ``SB_DEPTH`` = **[to be set from the first synthesis]**.
+The requirements plan 32 entries and accept 24 to 48, and a depth of 32 would
+give at most 32 / 11 = 2.9 checks per cycle.
+
+Reservations are handed out from the free entries, up to four per cycle, in
+round-robin order over the ports that want one. A port holds up to two, so that
+it can accept in consecutive cycles while the next one arrives.
+
+Reassignment
+------------
+
+The engine takes one command at a time. The command port has no skid buffer.
+``cmd_ready`` is high only while the engine is idle, the core is out of reset
+and the table is initialized, and it falls on the accepting edge. A buffered
+second command would otherwise be accepted while its page is not yet blocked.
+
+At the accepting edge C the engine loads the block register with the page, new
+key and command ID. The page's slice loads its block copy at C+1, in time for
+the E4 of each check accepted at C or later, which is then denied with reason
+reassignment. The slice marks its MSHR entries of the page stale, and the
+scoreboard marks each PENDING or ALLOWED entry of the page at C+1. The walker
+interface joins the sharers of the fills of the page that it still holds.
+
+The sequence then runs in this order:
+
+1. The engine reads the set, after any read-modify-write in flight in the slice
+   has written. The flush set is the page's sharer vector if the page is
+   present, or all 24 clusters if it is absent or any way of the set is
+   uncorrectable. The flush set is added to the clusters still to be served.
+2. While clusters remain to be served, the engine starts a pass for all of them
+   and clears them from the set to serve. A pass sends a TLB purge to the
+   clusters of the pass, waits for their handshakes and until all of them are
+   done, then sends line flushes 0 to 63, each once all have accepted the
+   previous one, and waits again until all are done.
+3. A fill of the page joins its sharers to the clusters to be served, either
+   at the fill port's acceptance edge (the walker interface compares the fill
+   with the block register) or, for a fill accepted before C, when the slice
+   reads it and finds its block copy set. Such a fill is not written.
+4. The engine waits until no cluster is left to serve, no pass runs and no
+   marked scoreboard entry remains.
+5. The slice runs the engine's final read-modify-write. It reads the set again
+   and forms the new word {tag, new key, no sharers, valid}, for the page's way
+   if present and otherwise for a victim way (invalid first, then
+   uncorrectable, then round-robin). At the decision edge D, the edge after
+   the E4 of this read, the write goes ahead only if no cluster joined since
+   the wait ended. Otherwise it is cancelled, its slot is released and the
+   engine returns to step 2.
+6. The write lands at edge W. The slice clears its block copy at W+1 and
+   reports it, and the engine then responds and clears its block register.
+
+The purge goes first because a core with a live TLB entry could otherwise fetch
+a flushed line again under the old key before the purge reaches it. A cluster is
+done when ``fab_ack`` is sampled high at least two edges after its last
+handshake. ``fab_ack`` is a level that is low while the cluster holds any
+request from this tracker, so a late acknowledge of abandoned or earlier work
+cannot complete a pass while the cluster still holds lines.
+
+The engine's two accesses to the slice are kept apart so that fills carry on
+during the passes. Holding one read-modify-write across the whole sequence
+would stop the fill that adds a sharer, and that cluster would not be
+flushed. The block copy is cleared the edge after the write rather than with
+it, because a check that read the set at W-1 sees the old word and reaches its
+E4 at W+1. Fills accepted from D on are applied after the write as ordinary
+fills, since the slice runs one read-modify-write at a time and they read the
+new word. The walker interface joins the fills that it holds at C because such a
+fill can wait behind a fill for a busy slice, reach its own slice only after the
+final write and then be dropped there as another key's, and its cluster would
+not be flushed.
+
+Resume clears the lock and responds at once. It is allowed whether or not the
+tracker is locked. A rejected command responds with no other effect.
+
+Misses, MSHR and fills
+----------------------
+
+Each slice has eight MSHR entries {valid, page, key, sent, stale}. A miss
+verdict allocates one unless an entry for the page exists or all are in use,
+and the verdict's reason says which. The walker interface sends the unsent
+entries round-robin over the slices and holds each request until the walker
+takes it. The walker answers each miss with one fill of its page.
+
+Fills enter a two-entry skid buffer in the walker interface and are steered by
+page[1:0]. A slice holds one fill and applies it as a read-modify-write. At the
+fill's E4 the block rule comes first, then the MSHR entry for the page. A fill
+that meets a stale entry still adds its sharers when the page is present with
+the fill's key, because that cluster may have gained access under the new
+owner. The other stale cases are dropped and counted. The full table of
+outcomes is given in the interface specification. Fills do not wait for the miss
+port, so a walker that holds misses back cannot stop the fills that would free
+MSHR entries.
+
+Registers
+---------
+
+The register map is given in the interface specification. All registers are in
+``rmt_regs`` in the core domain. ``rmt_apb`` moves each access across with a
+four-phase request and acknowledge, with the address, write data and direction
+held on the ``pclk`` side and the read data and error flag held on the ``clk``
+side. Counters count events from the ports, slices and fabric interface, each
+registered at the boundary of ``rmt_regs``.
+
+Clocks and resets
+-----------------
+
+``clk`` (SDC clock ``core_clk``, 0.889 ns) and ``pclk`` (``apb_clk``, 5 ns) are
+asynchronous. In ``shift`` both run at 10 ns. The only crossings are the APB
+request and acknowledge, each through a two-flop ``rmt_sync``, the data held
+across them, and the two resets.
+
+Each reset pin is synchronized by an ``rmt_reset_sync`` (two flops, synchronous
+assertion and release) in each domain that it resets. ``rst_n`` has a copy in
+``clk`` and one in ``pclk``, and ``presetn`` one in ``pclk``. All flops with a
+reset use a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one and both clocks run during reset. Ready outputs are flops ANDed with the
+inverse of their domain's synchronized reset. The held APB data in both
+directions has no reset, so a reset of one side cannot change a word that the
+other side is loading.
+
+A core reset alone clears the scoreboard, the MSHR entries, the engine without
+a response, the fabric request flops and the counters. It then initializes
+the table in 256 cycles, all slices in parallel, during which no port is ready,
+and leaves the tracker locked. While locked, all checks are denied, so the
+memory controllers keep draining, until resume is accepted. The APB side sees
+the core in reset through its ``pclk`` copy and answers core-register accesses
+with an error. The ``pclk`` domain itself is not reset.
+
+An APB reset alone returns the completer to idle and abandons its transfer.
+The core keeps running. If the request had already crossed, the core side
+completes it and a write takes effect. After the reset the completer starts a
+new transfer only once its synchronized acknowledge is low.
+
+The minimum reset length follows from the synchronizers. A change at a reset
+pin is certain to reach the synchronizer's output within three edges of its
+clock: one to the first sampling edge, one more if the first flop resolves
+late, and one through the second flop. The flops behind it then need one edge
+with the reset high. A pin held low for four periods of the slowest clock that
+it reaches therefore resets each flop at least once. Both pins reach
+``pclk``, so both must be held low for 4 ``pclk`` periods, 20 ns. For ``rst_n``
+this is 23 ``clk`` periods, well beyond the 4 that the core alone needs.
+
+The four-phase handshake needs no more than that. After an APB reset the
+completer drops its request at the first edge of its reset and raises none for
+at least two ``pclk`` edges (10 ns) after the pin rises. In that time the core
+side sees the request fall within three ``clk`` edges and drops its
+acknowledge one edge later, about 3.6 ns. On a core reset the ``pclk`` copy
+rises within two ``pclk`` edges and the completer answers and drops its request
+one edge later, at most 15 ns after ``rst_n`` falls. The request has passed the
+core side's synchronizer about 1.8 ns after that, and the core cannot leave
+reset before ``rst_n`` has been low for 20 ns and two ``clk`` edges have passed,
+so the core does not see a stale request after its reset.
+
+``test_mode`` selects the raw reset pins in place of the synchronizers, so that
+the tester controls resets directly.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with 17 chains. Chains 0 to 15 hold the ``clk``
+domain's flops, balanced to within one flop of each other, and chain 16 holds
+the ``pclk`` domain, so that no chain crosses clocks. Both clocks shift at
+100 MHz. The chains are stitched in the flow after global placement, in
+placement order, and ``scan_out`` is tied low in the RTL. The scan pins are on
+the east edge.
+
+Clock gates (``rmt_clock_gate`` around ``ICGx1_ASAP7_75t_R``) cover each
+slice's data stage banks (E1 payload, E3 words, E4 payload, write data) and the
+engine's data registers. Their test enable is ``scan_en``, so the gated banks
+shift. Valid bits are not gated, and each gate's enable includes the
+synchronized reset, so that a gated bank cannot keep a random value through
+reset.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.5:1, sized so that standard cells fill
+52% of the core left free by the SRAMs and their 1.5 um halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - First estimate
+   * - SRAM, 16.72 x 42.00 um, with halos 19.72 x 45.00 um
+     - 887.4 um2 each, 14,200 um2 for 16
+   * - standard cells
+     - 7,000 um2 (48,000 cells at 0.146 um2)
+   * - core area, 7,000 / 0.52 + 14,200
+     - 27,660 um2
+   * - core at 1.5:1
+     - about 204 x 136 um
+   * - utilization of 204 x 136 um after halos
+     - 7,000 / (27,744 - 14,200) = 51.7%
+
+The die adds 2.16 um (eight rows) around the core and is held at 1.5:1, about
+209 by 139 um, which leaves the core at about 205 by 135 um. The outline is set
+again from the first synthesis and frozen at RTL freeze.
+
+Each slice is a quad of its four SRAMs in two columns of two. The west column
+is mirrored so that the pins of all four face a vertical channel 11.5 um wide
+between the columns, which leaves 8.5 um of rows between the halos. A quad is
+2 x 16.72 + 11.5 + 2 x 1.5 = 47.94 um wide and 90 um tall with halos. The four
+quads stand in a row along the north edge, slice 0 in the west, 191.8 um in
+all, centred with about 6.5 um to spare at each end. Neighbouring quads meet
+back to back, and the gap between them is a hard blockage.
+
+The channel holds only the four ECC decoders, the E3 registers and the write
+data register, the logic that must sit at the SRAM pins. The rest of the slice
+(E1, E4, MSHR, fill and engine registers) sits in the south band below its
+quad. The south band is the core height less the quads, about 45 um, across
+the full width. Ports P0 to P3 are on the south edge from west to east. The
+scoreboard and the crossbar sit in the south band between the ports and the
+quads, and the engine, walker interface and APB logic at its west end.
+
+Channel rows are 8.5 um long, shorter than the 14 um below which the stock tap
+step places no tap, so the floorplan script places their taps itself.
+
+Pins are placed by edge. The counts below are taken from the port list of
+``rtl/rmt.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Pins
+     - Content
+   * - south
+     - 288 + 1
+     - four check ports (4 x 50), verdicts (4 x 13), commits (4 x 9), and
+       ``clk`` at the centre
+   * - north
+     - 109
+     - ``fab_req_valid``, ``fab_req_ready`` and ``fab_ack`` (3 x 24) and
+       ``fab_req_data`` (37)
+   * - west
+     - 293
+     - command (77), miss (66), fill (66), APB with ``pclk`` and ``presetn``
+       (83) and ``rst_n``
+   * - east
+     - 36
+     - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (2 x 17)
+
+Each check port's 72 pins take a quarter of the south edge, about 51 um, so the
+port registers sit under their pins. The fabric request flops and acknowledge
+registers sit at the north ends of the channels, six clusters to a channel,
+with their pins above them. On the west edge the command and walker pins are
+placed towards the south, next to the engine and walker interface, and the APB
+pins towards the north, where their 2.5 ns budget allows the longer route.
+
+Power grid and M7 reservation
+-----------------------------
+
+Signals route on M2 to M7. The top level reserves one third of the M7 tracks
+across the whole block for chip buses. M7 is vertical at a 64 nm pitch, so a
+209 um die has about 3,270 tracks and about 1,090 are reserved. They are held
+as eight bands of 137 whole tracks (8.8 um), one centred over each SRAM column,
+where the block's own routing has no use for M7. The bands are M7 routing
+blockages in the block and are left open in its abstract. The crossbar and the
+channel-to-band wiring run outside them, over the channels and the south band.
+
+The grid has M1 and M2 follow-pins, M5 and M6 straps at the kit's 5.4 um pitch
+(also over the SRAMs, where they reach the SRAMs' M4 supply pins), M7 straps
+outside the reserved bands, and an M8 and M9 mesh whose M9 straps are the
+block's supply pins.
+
+IR drop
+-------
+
+The static drop must stay at or below 3% of the supply on each rail, which is
+18.9 mV at 0.63 V. The requirements take 2.0 mW per SRAM at full rate for this
+analysis. The SRAM's Liberty view alone gives 2 x 1.345 pJ per clock cycle at
+1.125 GHz plus 0.13 mW leakage, 3.2 mW, and sign-off counts that figure. No
+power is added to reach the stated estimate, so the 16 SRAMs are analysed at
+50.5 mW instead of 32 mW and the drop figure is conservative. These SRAM
+figures rest on the typical-only view and are estimates.
+
+Timing budgets
+--------------
+
+A ``clk`` stage has 889 - 27 = 862 ps after setup uncertainty. Port paths are
+registered at the pins, and each budget below is what remains after the
+outside delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Interface
+     - Outside delay
+     - Budget inside
+   * - south, check, verdict and commit ports
+     - 355 ps
+     - 889 - 355 - 27 = 507 ps
+   * - north, coherent fabric
+     - 490 ps
+     - 889 - 490 - 27 = 372 ps
+   * - west, command and walker ports
+     - 400 ps
+     - 889 - 400 - 27 = 462 ps
+   * - west, APB on ``pclk``
+     - 2.5 ns
+     - 5000 - 2500 - 27 = 2473 ps
+
+The north budget is the tightest, so ``fab_ack`` goes straight into its
+register and ``fab_req_ready`` is used only by its own cluster's valid flop.
+The acknowledge gather over 24 clusters works on registered values.
+
+The E3 stage starts at the SRAM clock pin. The SRAM's clock-to-output is
+218 ps in its typical-only view, and 240 ps with the 10% derate that sign-off
+applies to such a view. That leaves 862 - 240 = 622 ps for the wire to the
+decoder in the channel, the five XOR levels of the syndrome, the column match
+and correction, the error flags and the register setup. The path is estimated
+at about 724 ps including setup, a margin of about 138 ps.
+
+The crossbar stages E1 and E5 carry a check about 200 um from port 0 to slice 3,
+about 150 um along the south band and 45 um up to the channel's south end. E1 is
+estimated at about 715 ps between port 0 and slice 3, including the arbitration
+from registered inputs and the AND-OR multiplexer. The crossbar needs about 300
+horizontal wires across the south band (four request buses of about 55 bits and
+four verdict buses of about 20), against about 940 M4 and 700 M6 tracks in its
+45 um height, so the M7 reservation does not touch it.
+
+Vt mix
+------
+
+Synthesis maps to LVT cells. Timing repair may move cells of the critical
+stages to SLVT up to the specification's limit of 32% of cells, and RVT cells
+may be used where leakage matters more than speed, such as hold buffers.
+
+Clock tree
+----------
+
+The ``clk`` tree is rooted at the pin at the south centre. The SRAM clock pins
+hang on the register tree ahead of the slice registers, one level above their
+leaves, so that the SRAMs see the clock about 30 ps early at the fast corner.
+That early arrival covers the SRAM's 50 ps input hold from the E1 and write data
+registers without buffer chains, and it adds to the E3 budget what it takes
+from the address path, which has ample slack. Port registers are clocked near
+the tree's mean arrival. The ``pclk`` tree is small and sits at the west end.
+
+Protocol models
+---------------
+
+The reassignment protocol is model-checked before its RTL. Two Murphi models
+are run by ``make model``, which compiles them with rumur (C at -O2 with
+-mcx16). Both check ownership (no write under the old key is allowed after the
+command is accepted, and no cluster holds a line or translation under the old
+key when the new owner is written), data, order and deadlock.
+
+``model/rmt_messages.m`` works at the level of messages. It holds the engine,
+one page's table word and MSHR entry, the fill queue, the scoreboard, the
+clusters with their TLB and line state, a memory controller, the walker and the
+security processor, at the smallest size at which requests collide: two
+clusters, two lines per page, two tags, one reassignment and one core reset. A
+message that a state does not expect is an error.
+
+``model/rmt_pipeline.m`` follows one slice cycle by cycle, with its slot
+scheduler, block copy, read-modify-writes, verdict register and the engine's
+accesses, and only the stalls and bypasses stated in this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Model
+     - Result
+     - Findings and what they leave out
+   * - ``model/rmt_messages.m``
+     - not yet run
+     - 
+   * - ``model/rmt_pipeline.m``
+     - not yet run
+     - 
+
+Each counterexample becomes a testbench case.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and the
+interface specification. Each run prints ``FIGURE verdict_cycles``, the
+largest uncontended latency, and fails on an uncontended latency above 8, on a
+port and slice pair left unexercised, on an allowed old-key write accepted at or
+after a reassignment's acceptance, and on a new owner written before the
+flushes were acknowledged and the earlier writes committed. The workload run
+prints ``FIGURE checks_per_cycle``, accepted checks per cycle over its
+steady-state window without slice conflicts, and gives the activity for power.
+The runs are ``test=workload``, ``test=random`` (seeds 1 and 2), ``test=ecc``,
+``test=reassign``, ``test=fills``, ``test=core_reset``, ``test=apb_reset``,
+``test=reset_random`` and ``test=backpressure``.
