@@ -1,0 +1,91 @@
+module rmt_apb (
+  input  logic        pclk,
+  input  logic        prst,
+  input  logic        core_rst,
+
+  // apb completer
+  input  logic        apb_sel,
+  input  logic        apb_enable,
+  input  logic        apb_write,
+  input  logic [11:0] apb_addr,
+  input  logic [31:0] apb_wdata,
+  output logic [31:0] apb_rdata,
+  output logic        apb_ready,
+  output logic        apb_slverr,
+
+  // crossing to the core
+  output logic        req,
+  output logic        req_write,
+  output logic [11:0] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic        ack,
+  input  logic [31:0] ack_rdata,
+  input  logic        ack_error
+);
+
+  logic        ack_sync;
+  logic        ready_q;
+  logic        slverr_q;
+  logic [31:0] rdata_q;
+  logic        idle;
+  logic        start;
+  logic        launch;
+  logic        refuse;
+  logic        finish;
+
+  rmt_sync u_ack_sync (
+    .clk (pclk),
+    .d   (ack),
+    .q   (ack_sync)
+  );
+
+  // transfer control
+  // A transfer starts on any cycle with apb_sel high, setup or access phase, so an access whose
+  // setup phase fell inside the reset is still taken. A new request waits for the synchronized
+  // acknowledge of the previous one to fall, also after a reset of this side alone.
+  assign idle = ~req & ~ack_sync & ~ready_q;
+  assign start = apb_sel & idle;
+  assign launch = start & ~core_rst;
+  assign refuse = start & core_rst;
+  assign finish = req & (ack_sync | core_rst);
+
+  // held request, stable until the acknowledge has been seen
+  always_ff @(posedge pclk) begin
+    if (launch & ~prst) begin
+      req_write <= apb_write;
+      req_addr <= apb_addr;
+      req_wdata <= apb_wdata;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      req <= 1'b0;
+      ready_q <= 1'b0;
+      slverr_q <= 1'b0;
+      rdata_q <= '0;
+    end else begin
+      ready_q <= refuse | finish;
+      if (launch) begin
+        req <= 1'b1;
+      end else if (finish) begin
+        req <= 1'b0;
+      end
+
+      // completion, refused while the core is in reset
+      if (refuse | finish) begin
+        slverr_q <= core_rst | ack_error;
+        rdata_q <= core_rst ? '0 : ack_rdata;
+      end
+    end
+  end
+
+  assign apb_ready = ready_q & ~prst;
+  assign apb_slverr = slverr_q;
+  assign apb_rdata = rdata_q;
+
+  // apb_enable is not needed, since apb_sel alone marks both phases of a transfer
+  logic unused;
+  assign unused = apb_enable;
+
+endmodule

@@ -1,0 +1,157 @@
+module rmt_walker_if (
+  // clock and reset
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            init_done,
+
+  // miss port
+  output logic            miss_valid,
+  input  logic            miss_ready,
+  output logic [63:0]     miss_data,
+
+  // fill port
+  input  logic            fill_valid,
+  output logic            fill_ready,
+  input  logic [63:0]     fill_data,
+
+  // unsent misses of the slices
+  input  logic [3:0]      mshr_valid,
+  input  logic [3:0][29:0] mshr_page,
+  input  logic [3:0][9:0] mshr_key,
+  output logic [3:0]      mshr_take,
+
+  // fills to the slices
+  output logic [3:0]      sf_valid,
+  input  logic [3:0]      sf_ready,
+  output logic [29:0]     sf_page,
+  output logic [9:0]      sf_key,
+  output logic [23:0]     sf_sharers,
+  output logic            sf_joined,
+
+  // engine block register and joins
+  input  logic            join_open,
+  input  logic [29:0]     blk_page,
+  output logic            join_valid,
+  output logic [23:0]     join_sharers
+);
+
+  // miss arbitration
+  logic [1:0] miss_pointer;
+  logic [1:0] miss_slice;
+  logic       miss_found;
+  logic       miss_load;
+
+  always_comb begin
+    miss_slice = miss_pointer;
+    miss_found = 1'b0;
+    for (int step = 3; step >= 0; step--) begin
+      if (mshr_valid[miss_pointer + 2'(step)]) begin
+        miss_slice = miss_pointer + 2'(step);
+        miss_found = 1'b1;
+      end
+    end
+  end
+
+  assign miss_load = !miss_valid || miss_ready;
+
+  always_comb begin
+    mshr_take = 4'h0;
+    if (miss_load && miss_found) begin
+      mshr_take[miss_slice] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_valid <= 1'b0;
+      miss_data <= '0;
+      miss_pointer <= 2'd0;
+    end else if (miss_load) begin
+      miss_valid <= miss_found;
+      if (miss_found) begin
+        miss_data <= {24'h0, mshr_key[miss_slice], mshr_page[miss_slice]};
+        miss_pointer <= miss_slice + 2'd1;
+      end
+    end
+  end
+
+  // fill skid buffer
+  logic [63:0] fill_entry [2];
+  logic [1:0]  fill_entry_valid;
+  logic [1:0]  fill_entry_joined;
+  logic        write_index;
+  logic        read_index;
+  logic        ready_register;
+  logic        fill_push;
+  logic        fill_pop;
+  logic [63:0] head;
+  logic [1:0]  count_next;
+
+  // join detection
+  logic [1:0]  join_match;
+
+  assign fill_ready = ready_register && !rst;
+  assign fill_push = fill_valid && fill_ready;
+  assign head = fill_entry[read_index];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      sf_valid[j] = fill_entry_valid[read_index] && (head[1:0] == 2'(j));
+    end
+  end
+
+  assign sf_page = head[29:0];
+  assign sf_key = head[39:30];
+  assign sf_sharers = head[63:40];
+  assign fill_pop = (sf_valid & sf_ready) != 4'h0;
+
+  // Every queued fill of the blocked page joins while the engine takes joins, including fills
+  // accepted before the command, so that none can reach the table after the page is released.
+  always_comb begin
+    join_sharers = '0;
+    for (int i = 0; i < 2; i++) begin
+      join_match[i] = join_open && fill_entry_valid[i] && !fill_entry_joined[i] && (fill_entry[i][29:0] == blk_page);
+      if (join_match[i]) begin
+        join_sharers = join_sharers | fill_entry[i][63:40];
+      end
+    end
+  end
+
+  assign join_valid = join_match != 2'b00;
+  assign sf_joined = fill_entry_joined[read_index] || join_match[read_index];
+
+  assign count_next = 2'(fill_entry_valid[0]) + 2'(fill_entry_valid[1]) + 2'(fill_push) - 2'(fill_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_entry_valid <= 2'b00;
+      fill_entry_joined <= 2'b00;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
+      ready_register <= 1'b0;
+    end else begin
+      ready_register <= init_done && (count_next != 2'd2);
+      for (int i = 0; i < 2; i++) begin
+        if (join_match[i]) begin
+          fill_entry_joined[i] <= 1'b1;
+        end
+      end
+      if (fill_pop) begin
+        fill_entry_valid[read_index] <= 1'b0;
+        read_index <= !read_index;
+      end
+      if (fill_push) begin
+        fill_entry_valid[write_index] <= 1'b1;
+        fill_entry_joined[write_index] <= 1'b0;
+        write_index <= !write_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_push) begin
+      fill_entry[write_index] <= fill_data;
+    end
+  end
+
+endmodule
