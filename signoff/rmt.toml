@@ -27,3 +27,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; test_mode only bypasses the reset synchronisers"
+
+# The locked port budgets are for func; shift uses the tightest south budget on every functional port.
+[[timing.port]]
+name = ["chk*", "vrd*", "cmt*", "fab_*", "cmd_*", "miss_*", "fill_*", "apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
