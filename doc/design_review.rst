@@ -5,8 +5,9 @@ The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Each row below
 is a fault shown by a failing case, with the fix now in the specification and
 the test or run that covers it. Rows R1 to R14 come from the review of the
-first plan, and S1 to S5 from a second review of the reassignment sequence as
-refined.
+first plan, S1 to S5 from a second review of the reassignment sequence as
+refined, and S6 from the message model of the protocol. Model runs are named by
+their ``make model`` configuration.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ refined.
      - The slice clears its block copy at W+1, and the engine responds on the
        slice's report of that edge.
      - ``test=reassign`` (old-key checks reading in each cycle around the
-       write), ``model/rmt_pipeline.m``
+       write), ``pipeline``, ``pipeline-clear-with-write``
    * - R3
      - A second command waits in a skid buffer on the command port while the
        first runs. Its page is not yet blocked, so an old-key write to that
@@ -49,9 +50,15 @@ refined.
        behind it, so cluster 7 is never flushed or purged.
      - serious
      - The engine reads the set at the start and runs its own
-       read-modify-write at the end. Fills carry on in between.
-     - ``test=fills`` (a sharer-adding fill during a reassignment),
-       ``model/rmt_messages.m``
+       read-modify-write at the end, and fills carry on in between. The walker
+       interface also joins every fill of the page that it holds while
+       ``join_open`` is high, from the command's acceptance until the final
+       write is requested, so a fill that waits behind an engine access still
+       joins. With these joins the engine holding one read-modify-write
+       throughout loses no sharer, and the split is kept for fill latency.
+     - ``test=reassign`` (a sharer-adding fill during a reassignment),
+       ``messages``, ``join-at-slice`` (a fill that waits behind the final
+       read-modify-write and joins only at the slice)
    * - R5
      - A granted check loses its SRAM slot to a fill read and slips a cycle.
        Its verdict meets the port's next verdict in the same cycle, and one is
@@ -70,7 +77,7 @@ refined.
        resume command. The security processor first sends again each
        reassignment left without a response.
      - ``test=core_reset`` (reset in the middle of a reassignment, repeated
-       command and resume), ``model/rmt_messages.m``
+       command and resume), ``messages-reset``, ``messages-drain``
    * - R7
      - An acknowledge pulse carries no identity. A pulse from work abandoned by
        a core reset, or from an earlier pass, completes a later pass while the
@@ -80,7 +87,7 @@ refined.
        tracker. A cluster is done when it is high at least two edges after its
        last handshake.
      - ``test=core_reset`` (slow cluster across a reset), ``test=reassign``
-       (second pass)
+       (second pass), ``acknowledge-pulse``, ``acknowledge-one-edge``
    * - R8
      - The held APB data is cleared by its own domain's reset while the other
        side loads it. A read completes without error and returns zero, or a
@@ -146,7 +153,7 @@ refined.
      - serious
      - Each pass sends the purge first and waits until all clusters are done,
        then sends line flushes 0 to 63 and waits again.
-     - ``test=reassign``, ``model/rmt_messages.m``
+     - ``test=reassign``, ``messages``, ``purge-after-flushes``
    * - S2
      - A cluster gains access to the page under the new owner during the
        reassignment. Its fill meets a stale MSHR entry and is dropped, and the
@@ -154,11 +161,12 @@ refined.
        never recorded and a later reassignment skips it.
      - serious
      - A fill that meets a stale entry adds its sharers when the page is
-       present with the fill's key. Fills from the final write's decision
-       edge on are applied after the write. The walker sends a fill for a
-       cluster before that cluster gains access.
-     - ``test=fills`` (stale entries, fills after the decision edge),
-       ``model/rmt_messages.m``
+       present with the fill's key. Fills accepted from the final write's
+       request on are applied after the write. A cluster gains access only
+       once a fill with its bit has been accepted at the fill port.
+     - ``test=fills`` (stale entries), ``test=reassign`` (fills around the
+       final write), ``messages``, ``stale-fill-dropped``,
+       ``grant-without-fill``
    * - S3
      - A core reset clears the scoreboard while writes allowed before it are
        still on their way to DRAM. The repeated reassignment finds nothing to
@@ -168,25 +176,46 @@ refined.
        memory controllers confirm that every write allowed before the reset
        has committed. It then repeats the unanswered reassignments and sends
        resume.
-     - ``test=core_reset``, ``model/rmt_messages.m``
+     - ``test=core_reset``, ``messages-reset``, ``no-commit-confirmation``
    * - S4
      - A fill made under the old owner reaches the tracker after the new owner
        is written, or after the page was evicted, and installs the old key
        again.
      - serious
      - The walker names the new owner in its own table before the command is
-       sent, and delivers all fills made under the old owner before it. A
-       fill of the page still queued in the tracker when the command is
-       accepted is joined, and an old-key fill that meets the new owner is
-       dropped and counted.
-     - ``test=fills``, ``model/rmt_messages.m``
+       sent, and has every fill made under the old owner accepted at the fill
+       port before it. From naming the new owner until the command's
+       handshake it grants no cluster access to the page. Its fills carry its
+       whole sharer set, and it answers every miss with exactly one fill. An
+       old-key fill that meets the new owner is dropped and counted. Queued
+       fills are covered by S6.
+     - ``test=fills``, ``messages``, ``walker-owner-late``,
+       ``walker-sharers-cleared``, ``grant-before-command``
    * - S5
      - A fill reports a new sharer after the engine's wait has ended but
        before its final write lands. No rule covers it, so the cluster is
        neither flushed nor recorded.
      - serious
-     - At the final write's decision edge, a join since the wait ended cancels
-       the write, and the engine serves the new clusters, waits and writes
-       again. Fills from the decision edge on are applied after the write.
-     - ``test=fills`` (fills timed at each edge around the decision),
-       ``model/rmt_pipeline.m``
+     - Fills of the page join at their acceptance in the walker interface from
+       the command's acceptance until the engine requests its final write
+       (``join_open``). The final write reads at slot r and writes at r + 4,
+       and at its decision edge r + 3 a join since the wait ended cancels the
+       write. The engine then serves the new clusters, waits and writes
+       again. Fills accepted from the final write's request on are applied
+       after the write as ordinary fills and carry the new owner's key.
+     - ``test=reassign`` (fills timed at each edge around the final write),
+       ``pipeline``, ``pipeline-join-at-slice``, ``join-at-slice``
+   * - S6
+     - A fill of the page under the old owner, accepted before the command,
+       still waits in the walker interface behind a fill for a busy slice when
+       the command is accepted. Nothing joins it, so its cluster is not
+       flushed. It reaches its slice after the block copy has cleared, and
+       after an eviction and a miss under the old key it installs the old
+       owner again, so a later old-key write is allowed.
+     - serious
+     - The walker interface joins every fill of the page that it holds while
+       ``join_open`` is high, including fills accepted before the command. A
+       joined fill carries its flag to the slice and is never written, even
+       after the block copy has cleared, but it frees the page's MSHR entry.
+     - ``test=reassign`` (a fill queued behind a busy slice at the command),
+       ``messages``, ``queued-fill-not-joined``, ``joined-fill-written``

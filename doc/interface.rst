@@ -426,8 +426,10 @@ Each accepted check holds a scoreboard entry. The entry is freed by a deny or
 miss verdict, or after an allow verdict by the commit of that write. The pool
 holds ``SB_DEPTH`` entries shared by the four ports. Each port keeps up to two
 free entries in reserve, and ``chkN_ready`` is high only while port N holds a
-reserved entry and has room in its two-entry skid buffer. Free entries are
-handed to the ports in round-robin order, so no port is starved. All
+reserved entry and has room in its two-entry skid buffer. An entry freed by a
+verdict or a commit returns to its own port; other free entries are handed to
+the ports in round-robin order, and a port that has waited eight cycles makes
+the others return their freed entries to the pool, so no port is starved. All
 ``SB_DEPTH`` entries can be outstanding at once, but a port can lose ready
 earlier because other ports hold entries in reserve.
 
@@ -461,10 +463,11 @@ entries stay in use and further misses of the slice report reason 01 or 10.
 Fills are taken through a two-entry skid buffer and are applied to the table
 in the order of acceptance. Fills do not wait for the miss port. A page is
 present in its set when a way is valid, correctable and holds its tag. A fill
-frees the slice's MSHR entry for its page, if one exists. A fill of a page under
-reassignment is not written, and its sharers join the reassignment (see
-Reassignment). Any other fill is applied as follows. An MSHR entry is stale when
-a reassignment of its page was accepted after the entry was allocated.
+frees the slice's MSHR entry for its page, if one exists. A fill whose sharers
+join a reassignment (see Reassignment) is never written, even if it reaches the
+table after the response, but it still frees the MSHR entry. Any other fill is
+applied as follows. An MSHR entry is stale when a reassignment of its page was
+accepted after the entry was allocated.
 
 .. list-table::
    :header-rows: 1
@@ -526,30 +529,35 @@ Cluster c is done at the first rising edge, at least two edges after its last
 handshake, at which ``fab_ack[c]`` is high. Clusters outside S receive nothing.
 If the sharer vector is empty, no pass is made.
 
-A fill of the page accepted at C or later, before the final write begins, joins
-its sharer bits to the clusters still to be served. So does a fill of the page
-accepted before C that had not been written when the engine read the set. A
-cluster that joins while a pass runs is served again by a later pass, even if
-the running pass also covers it. Passes repeat until no cluster is left to serve.
+A fill of the page accepted at C or later, before the engine requests its final
+write, joins its sharer bits to the clusters still to be served. So does a fill
+of the page accepted before C that had not been written when the engine read
+the set, including a fill still queued in the tracker at C. A cluster that
+joins while a pass runs is served again by a later pass, even if the running
+pass also covers it. Passes repeat until no cluster is left to serve.
 
 The engine then waits until each check of the page that was accepted before C
-has had its verdict and, if allowed, its commit. It reads the set again and
+has had its verdict and, if allowed, its commit. It then requests the final
+write, at an edge that is not visible at the pins, reads the set again and
 writes the new owner with an empty sharer vector, into the page's way if present
-and otherwise into a victim way. A fill of the page accepted while this final
-write is under way either cancels it, in which case its clusters get a pass and
-the wait and the write are repeated, or is applied after the write as an
-ordinary fill. Checks of the page accepted after the response see the new
-entry.
+and otherwise into a victim way. A join that arrives after the request, from a
+fill accepted before it, cancels the write. The joined clusters then get a
+pass, and the wait and the write are repeated. A fill of the page accepted at or
+after the request is applied after the write as an ordinary fill, unless the
+write is cancelled while the fill is still queued, in which case it joins.
+Under the table walker's integration rules such a fill carries the new owner's
+key, so its sharers are added. Checks of the page accepted after the response
+see the new entry.
 
 The response carries the command ID and status 00, or 01 if all 24 clusters
 were flushed. ``cmd_ready`` rises at the edge at which the response is sampled,
 so the next command can be accepted one edge later.
 
 Resume clears the lock at its acceptance edge C. Its response, status 10, is
-sampled at C+1, and ``cmd_ready`` rises at C+1. Checks accepted at C or later
-are not denied for the lock. A check accepted before C may still be. Resume is
-accepted whether or not the tracker is locked. A rejected command has no effect
-and its response, status 11, is sampled at C+1.
+sampled at C+1, and ``cmd_ready`` rises at C+1. A check accepted before C may be
+denied with reason locked or judged normally. A check accepted at C or later is
+judged normally. Resume is accepted whether or not the tracker is locked. A
+rejected command has no effect and its response, status 11, is sampled at C+1.
 
 A reassignment runs in the same way while the tracker is locked. Its checks are
 then denied with reason locked.
@@ -585,16 +593,18 @@ Requests that meet
        the new owner is then not written until its commit has been sampled.
    * - A fill of the page accepted before C
      - Written before the engine reads the set, so that its sharers are
-       flushed, or joined as above.
-   * - A fill of the page accepted from C until the final write begins
-     - Not written. Its sharers join and get a later pass.
+       flushed, or joined as above and never written.
+   * - A fill of the page accepted from C until the engine requests its final
+       write
+     - Joined and never written. Its sharers get a later pass.
    * - A fill of the page accepted during the final write
-     - Before the write's decision edge it cancels the write, its clusters get
-       a pass and the write is repeated. From the decision edge on it is
-       applied after the write as an ordinary fill, so its sharers are added
-       if it carries the new owner's key, and it is dropped and counted if
-       not. The decision edge is not visible at the pins, so either outcome is
-       correct.
+     - Joined as above if accepted before the engine requests the write, and
+       the write is then cancelled and repeated after a pass if it was
+       already requested. Applied after the write as an ordinary fill if
+       accepted from the request on, so its sharers are added if it carries
+       the new owner's key, as the table walker's integration rules require,
+       and it is dropped and counted if not. The request is not visible at
+       the pins, so either outcome is correct.
    * - A fill of the page accepted after the response
      - An ordinary fill.
    * - A tag reused by the rule
@@ -763,6 +773,11 @@ clock after the pin falls and ends at the second rising edge after the pin
 rises. In hardware a synchronizer that resolves late adds one edge. With
 ``test_mode`` high the synchronizers are bypassed.
 
+The valid, ready and APB completion outputs of each clock domain are defined
+from the third rising edge of its clock after its reset pin falls, with the
+clock running. Before that, at power up, they can be unknown. Data outputs are
+defined only while their valid is high.
+
 ``rst_n`` must be held low for at least 20 ns (4 ``pclk`` periods, 23 ``clk``
 periods), and ``presetn`` for at least 20 ns (4 ``pclk`` periods). The two can
 be asserted in any order and overlap in any way.
@@ -774,8 +789,7 @@ Let R be the ``clk`` edge at which the core reset takes effect. The last
 transfer on ``chkN``, ``fill`` and ``cmd`` can take place at R, and the last
 verdict is sampled at R. A miss request, a fabric request or a command response
 can still be sampled at R+1. From R+2 all valid outputs of the core domain are
-low. Valid and ready outputs are never unknown after the reset has taken
-effect, and data outputs are defined only while their valid is high.
+low.
 
 The reset clears the scoreboard, the MSHR entries, the engine, the fabric
 request flops, the counters and all registers. After the reset the table is
@@ -874,13 +888,18 @@ Memory controllers:
 
 Table walker:
 
-- Answer each miss request with one fill of that page.
-- Send a fill carrying a cluster's bit before that cluster gains access to a
-  page.
+- Answer each miss request with exactly one fill of that page.
+- Give a cluster access to a page only once a fill carrying its bit has been
+  accepted at the fill port.
+- Send in each fill the walker's whole sharer set for the page. Remove a
+  cluster from that set only after a reassignment of the page has purged it,
+  and only if it has not been given access since.
 - Before the security processor sends a reassign command, name the new owner
-  in the walker's table and deliver all fills of the page made under the
-  old owner. Keep the old owner's sharers in fills of the page until the
-  response.
+  in the walker's table and have every fill of the page made under the old
+  owner accepted at the fill port. Keep the old owner's sharers in fills of
+  the page until the response.
+- From naming the new owner until the reassign command's handshake, give no
+  cluster access to the page.
 
 Security processor:
 

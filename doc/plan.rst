@@ -149,10 +149,16 @@ to initialization, the write of a read-modify-write, an engine access, a fill
 read and then checks. The slice decides from registered state, one cycle
 ahead, whether the slot two edges ahead is free for a check and tells the
 arbiter. A check is granted only into a free slot, so a granted check cannot
-lose its slot. At most one read-modify-write (a fill or the engine's final
-write) is in flight in a slice, and its write slot is reserved when its read is
-booked. There is no bypass from a pending write to a read, so a check that reads
-before a write sees the old word.
+lose its slot. There is no bypass from a pending write to a read, so a check
+that reads before a write sees the old word.
+
+At most one read-modify-write (a fill or the engine's final write) is in flight
+in a slice. One that reads at slot r forms its word at its E4 (r + 2), registers
+the write enable at r + 3 and writes at slot r + 4. The write slot is reserved
+when the read is booked, and the slots r + 1 to r + 3 stay open to checks. A
+read-modify-write therefore holds its slice for five slots, so a slice applies
+at most one fill every 5 cycles. A write slot that carries no write, because the
+fill is not written or the engine's write is cancelled, stays idle.
 
 Scoreboard
 ----------
@@ -179,22 +185,30 @@ one check every 11 edges:
    * - E8
      - commit sampled in the commit pin register (two cycles after E6)
    * - E9
-     - entry freed
+     - commit match registered
    * - E10
-     - entry reserved for a port and that port's registered ready set
+     - entry released and handed back to the port that freed it, whose
+       registered ready is set
    * - E11
      - next check accepted with the entry
 
 At four checks per cycle, 11 edges x 4 ports = 44 entries must be in the loop,
 so full rate needs at least 44 entries. ``SB_DEPTH`` is 44 in the first
-synthesis and is then set within 44 to 48, not below 44. The value set after
-the first synthesis is ``SB_DEPTH`` = **[to be set from the first synthesis]**.
+synthesis and is then set within 44 to 48, not below 44. The first synthesis
+gave 60,471 cells at 44 entries (run record of the first placement), already
+above the estimate of about 48,000, so ``SB_DEPTH`` stays at 44, the depth
+nearest the estimate that still gives full rate.
 The requirements plan 32 entries and accept 24 to 48, and a depth of 32 would
 give at most 32 / 11 = 2.9 checks per cycle.
 
-Reservations are handed out from the free entries, up to four per cycle, in
-round-robin order over the ports that want one. A port holds up to two, so that
-it can accept in consecutive cycles while the next one arrives.
+An entry released by a verdict or a commit goes straight back to the port that
+released it, so the loop holds no search over the pool. Other free entries are
+parked as four offers, one per quarter of the pool (index modulo 4), and are
+handed to the ports that want one in round-robin order, one per port per
+cycle. A port holds up to two entries, so that it can accept in consecutive
+cycles while the next one arrives. A port that has waited eight cycles for an
+entry makes the other ports return their released entries to the pool, so that
+no port is starved.
 
 Reassignment
 ------------
@@ -208,8 +222,7 @@ At the accepting edge C the engine loads the block register with the page, new
 key and command ID. The page's slice loads its block copy at C+1, in time for
 the E4 of each check accepted at C or later, which is then denied with reason
 reassignment. The slice marks its MSHR entries of the page stale, and the
-scoreboard marks each PENDING or ALLOWED entry of the page at C+1. The walker
-interface joins the sharers of the fills of the page that it still holds.
+scoreboard marks each PENDING or ALLOWED entry of the page at C+1.
 
 The sequence then runs in this order:
 
@@ -222,21 +235,27 @@ The sequence then runs in this order:
    clusters of the pass, waits for their handshakes and until all of them are
    done, then sends line flushes 0 to 63, each once all have accepted the
    previous one, and waits again until all are done.
-3. A fill of the page joins its sharers to the clusters to be served, either
-   at the fill port's acceptance edge (the walker interface compares the fill
-   with the block register) or, for a fill accepted before C, when the slice
-   reads it and finds its block copy set. Such a fill is not written.
+3. A fill of the page joins its sharers to the clusters to be served. The
+   engine's ``join_open`` is high from C until the edge at which the engine
+   requests its final write. While it is high, the walker interface compares
+   every fill that it holds with the block register, including fills accepted
+   before C, and joins each fill of the page once. A fill that had already
+   left the walker interface at C joins when the slice reads it and finds its
+   block copy set. A joined fill carries its joined flag to the slice, which
+   never writes it, even after the block copy has cleared, but frees the
+   page's MSHR entry.
 4. The engine waits until no cluster is left to serve, no pass runs and no
    marked scoreboard entry remains.
 5. The slice runs the engine's final read-modify-write. It reads the set again
    and forms the new word {tag, new key, no sharers, valid}, for the page's way
    if present and otherwise for a victim way (invalid first, then
-   uncorrectable, then round-robin). At the decision edge D, the edge after
-   the E4 of this read, the write goes ahead only if no cluster joined since
-   the wait ended. Otherwise it is cancelled, its slot is released and the
-   engine returns to step 2.
-6. The write lands at edge W. The slice clears its block copy at W+1 and
-   reports it, and the engine then responds and clears its block register.
+   uncorrectable, then round-robin). For a final read at slot r, the
+   decision edge D is r + 3, and the write goes ahead only if no cluster
+   joined since the wait ended. Otherwise it is cancelled, its slot stays
+   idle and the engine returns to step 2.
+6. The write lands at edge W = r + 4. The slice clears its block copy at W+1
+   and reports it, and the engine then responds and clears its block
+   register.
 
 The purge goes first because a core with a live TLB entry could otherwise fetch
 a flushed line again under the old key before the purge reaches it. A cluster is
@@ -246,16 +265,25 @@ request from this tracker, so a late acknowledge of abandoned or earlier work
 cannot complete a pass while the cluster still holds lines.
 
 The engine's two accesses to the slice are kept apart so that fills carry on
-during the passes. Holding one read-modify-write across the whole sequence
-would stop the fill that adds a sharer, and that cluster would not be
-flushed. The block copy is cleared the edge after the write rather than with
+during the passes. Since every fill of the page joins in the walker interface,
+holding one read-modify-write across the whole sequence would lose no sharer,
+but it would hold back every fill of the slice for the length of the passes.
+The block copy is cleared the edge after the write rather than with
 it, because a check that read the set at W-1 sees the old word and reaches its
-E4 at W+1. Fills accepted from D on are applied after the write as ordinary
-fills, since the slice runs one read-modify-write at a time and they read the
-new word. The walker interface joins the fills that it holds at C because such a
-fill can wait behind a fill for a busy slice, reach its own slice only after the
-final write and then be dropped there as another key's, and its cluster would
-not be flushed.
+E4 at W+1.
+
+Fills accepted from the edge at which the final write is requested are applied
+after the write as ordinary fills. The engine's access outranks fill reads and a
+slice runs one read-modify-write at a time, so they read the new word. Under the
+walker's rules they carry the new owner's key, and their sharers are added. If
+the write is cancelled, ``join_open`` rises again and the fills still queued
+join.
+
+The fills queued at C must join because a fill can wait in the two-entry skid
+buffer behind a fill for a busy slice and reach its own slice only after the
+block copy has cleared. Its cluster would then not be flushed. The joined flag
+is needed as well, because such a fill, written as an ordinary fill after an
+eviction and a new miss under the old key, installs the old owner again.
 
 Resume clears the lock and responds at once. It is allowed whether or not the
 tracker is locked. A rejected command responds with no other effect.
@@ -267,7 +295,7 @@ Each slice has eight MSHR entries {valid, page, key, sent, stale}. A miss
 verdict allocates one unless an entry for the page exists or all are in use,
 and the verdict's reason says which. The walker interface sends the unsent
 entries round-robin over the slices and holds each request until the walker
-takes it. The walker answers each miss with one fill of its page.
+takes it.
 
 Fills enter a two-entry skid buffer in the walker interface and are steered by
 page[1:0]. A slice holds one fill and applies it as a read-modify-write. At the
@@ -277,7 +305,9 @@ the fill's key, because that cluster may have gained access under the new
 owner. The other stale cases are dropped and counted. The full table of
 outcomes is given in the interface specification. Fills do not wait for the miss
 port, so a walker that holds misses back cannot stop the fills that would free
-MSHR entries.
+MSHR entries. The rules that the walker must keep, which the reassignment
+depends on, are listed with the integration rules of the interface
+specification.
 
 Registers
 ---------
@@ -534,36 +564,185 @@ Protocol models
 
 The reassignment protocol is model-checked before its RTL. Two Murphi models
 are run by ``make model``, which compiles them with rumur (C at -O2 with
--mcx16). Both check ownership (no write under the old key is allowed after the
-command is accepted, and no cluster holds a line or translation under the old
-key when the new owner is written), data, order and deadlock.
+-mcx16) and fails unless every passing configuration passes and every fault
+variant fails on its own property. Both models check ownership (no write under
+the old key is allowed after the command is accepted, and when the new owner is
+written no cluster holds a line or a translation of the page and no allowed
+write of it is uncommitted), order and deadlock. The message model also checks
+that, outside a reassignment, every cluster that holds a present page is among
+its sharers (``sharers recorded``).
 
-``model/rmt_messages.m`` works at the level of messages. It holds the engine,
-one page's table word and MSHR entry, the fill queue, the scoreboard, the
-clusters with their TLB and line state, a memory controller, the walker and the
-security processor, at the smallest size at which requests collide: two
-clusters, two lines per page, two tags, one reassignment and one core reset. A
-message that a state does not expect is an error.
-
-``model/rmt_pipeline.m`` follows one slice cycle by cycle, with its slot
-scheduler, block copy, read-modify-writes, verdict register and the engine's
-accesses, and only the stalls and bypasses stated in this document.
+``model/rmt_messages.m`` works at the level of messages between the tracker,
+two clusters, a memory controller, the walker and the security processor, with
+one page, two keys, two scoreboard entries and one reassignment. A message that
+a state does not expect is an error. ``model/rmt_pipeline.m`` follows one slice
+edge by edge, with its stage registers, slot scheduler, block copy, MSHR,
+scoreboard entries, the engine's accesses and the read-modify-writes, and only
+the stalls and bypasses stated in this document. The run record of the protocol
+models gives the sizes, the traces and the properties in full.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 20 9 25 11 7 28
 
-   * - Model
+   * - Configuration
+     - Model
+     - Setting
+     - States
+     - Time (s)
      - Result
-     - Findings and what they leave out
-   * - ``model/rmt_messages.m``
-     - not yet run
-     - 
-   * - ``model/rmt_pipeline.m``
-     - not yet run
-     - 
+   * - ``messages``
+     - messages
+     - two lines, no core reset
+     - 44,782,016
+     - 126
+     - pass
+   * - ``messages-reset``
+     - messages
+     - one line, one core reset
+     - 22,466,814
+     - 51
+     - pass
+   * - ``messages-drain``
+     - messages
+     - two lines, one core reset, five environment actions, liveness
+     - 43,875,906
+     - 115
+     - pass
+   * - ``pipeline``
+     - pipeline
+     - one slice, one port, two pages
+     - 1,389,674
+     - 64
+     - pass
+   * - ``purge-after-flushes``
+     - messages
+     - purge sent after the line flushes
+     - 1,598,346
+     - 5
+     - fails: page released while a cluster holds it
+   * - ``grant-without-fill``
+     - messages
+     - access granted without a fill
+     - 3,921
+     - 0
+     - fails: sharers recorded
+   * - ``stale-fill-dropped``
+     - messages
+     - every fill that meets a stale MSHR entry dropped
+     - 15,157,051
+     - 29
+     - fails: sharers recorded
+   * - ``no-commit-confirmation``
+     - messages
+     - commands re-issued without the commit confirmation, one line, one
+       core reset
+     - 1,112,958
+     - 3
+     - fails: page released with an allowed write uncommitted
+   * - ``walker-owner-late``
+     - messages
+     - walker names the new owner at the response
+     - 359,992
+     - 1
+     - fails: sharers recorded
+   * - ``walker-sharers-cleared``
+     - messages
+     - walker drops the sharers when it names the new owner
+     - 20,376
+     - 0
+     - fails: sharers recorded
+   * - ``join-at-slice``
+     - messages
+     - fills join only at the slice
+     - 2,040,125
+     - 5
+     - fails: page released while a cluster holds it
+   * - ``queued-fill-not-joined``
+     - messages
+     - fills queued at C not joined
+     - 4,019,578
+     - 8
+     - fails: old key allowed after the reassignment was accepted
+   * - ``joined-fill-written``
+     - messages
+     - joined fill written after the block copy clears
+     - 5,100,051
+     - 9
+     - fails: old key allowed after the reassignment was accepted
+   * - ``grant-before-command``
+     - messages
+     - walker grants between naming the new owner and the command
+     - 2,075
+     - 0
+     - fails: sharers recorded
+   * - ``acknowledge-one-edge``
+     - messages
+     - cluster done one edge after its handshake
+     - 2,293,135
+     - 4
+     - fails: page released while a cluster holds it
+   * - ``acknowledge-pulse``
+     - messages
+     - ``fab_ack`` a pulse, one line, one core reset
+     - 1,840,757
+     - 3
+     - fails: page released while a cluster holds it
+   * - ``pipeline-clear-with-write``
+     - pipeline
+     - block copy cleared at W
+     - 27,692
+     - 1
+     - fails: old key allowed after the reassignment was accepted
+   * - ``pipeline-join-at-slice``
+     - pipeline
+     - fills join only at the slice
+     - 7,411
+     - 1
+     - fails: new owner written while a cluster holds the page
 
-Each counterexample becomes a testbench case.
+Every fault variant fails as expected, each on the property shown. The set
+runs in 9 minutes on 15 threads. State counts of the passing runs vary by a few
+percent between runs, because the symmetry reduction is heuristic and the
+threads race. Each counterexample becomes a testbench case.
+
+The models needed the following decisions, which this document and the
+interface specification state:
+
+* A cluster gains access to a page only once the walker's fill with its bit
+  has been accepted at the fill port. Fills made under the old owner count as
+  delivered when they have been accepted.
+* The walker's fills carry its whole sharer set for the page, from which a
+  cluster is removed only after a reassignment purged it and only if it has not
+  been granted the page since. Between naming the new owner and the command's
+  handshake the walker grants no access to the page.
+* Fills of the page queued in the walker interface at C join, and a joined
+  fill is never written (step 3 of Reassignment).
+* A cluster works on a flush or purge only after its ``fab_ack`` has fallen.
+* The memory controller drops a denied write, so dirty lines of the old owner
+  that are written back after C are lost. It treats a check left without a
+  verdict by a core reset as denied and checks a missed write again after the
+  fill.
+
+The message model also bounds the walker to two unanswered misses. The engine
+holding one read-modify-write from its first read to its final write (design
+review R4) was run once as a variant of the message model without a core reset
+and passes (21,826,040 states, 43 s), so it is not a fault variant.
+
+The models leave out the following. The message model with two lines and a
+core reset runs past five minutes, so it is split into the first two
+configurations, and liveness is checked only in the bounded drain run, because
+an unbounded run took more than 30 minutes. Neither model covers ECC (an
+uncorrectable set is handled as an absent page), MSHR capacity, rejected
+commands, tags reused against the rule, the APB side or table initialization.
+The pipeline model has one port, two pages in the two ways of one set and so no
+eviction, a one-entry fill queue and skid buffer, and a pass that ends at any
+later edge. No fill can wait in its queue through a whole reassignment, so the
+queued-fill cases are shown by the message model only. The pipeline model
+writes a read-modify-write at read + 3, one slot earlier than the RTL, so the
+RTL has one more check slot before the write than the model. A check in that
+slot reads the old word at W-1, the case that the block copy cleared at W+1
+covers.
 
 Verification
 ------------
