@@ -20,14 +20,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rmt_tb",
-    "files": ["tb/rmt_tb.sv"],
+    "files": [
+      "tb/rmt_tb_pkg.sv",
+      "tb/rmt_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -45,10 +66,23 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/rmt_tb.sv",
-  "macros": ["fakeram_256x64"],
+  "model": "tb/rmt_tb_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rmt_func.sdc"]},
-  "goal": {"figure": "bench_checks_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rmt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_checks_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
