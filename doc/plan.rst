@@ -195,7 +195,7 @@ one check every 11 edges:
 At four checks per cycle, 11 edges x 4 ports = 44 entries must be in the loop,
 so full rate needs at least 44 entries. ``SB_DEPTH`` is 44 in the first
 synthesis and is then set within 44 to 48, not below 44. The first synthesis
-gave 60,471 cells at 44 entries (run record of the first placement), already
+gave 60,286 cells at 44 entries (run P1 in the run records), already
 above the estimate of about 48,000, so ``SB_DEPTH`` stays at 44, the depth
 nearest the estimate that still gives full rate.
 The requirements plan 32 entries and accept 24 to 48, and a depth of 32 would
