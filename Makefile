@@ -9,16 +9,16 @@ export TMPDIR := /tmp
 
 all: place
 
-# design, bench and lock through the sign-off command
+# lock, design, bench and mutants through the sign-off command
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # the bench alone, for development
 bench:
 	bash scripts/bench.sh $(BUILD)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
 # protocol models, outside CI
 model:

@@ -80,7 +80,6 @@ module rmt_engine (
   logic [9:0]   key_q;
   logic [7:0]   id_q;
   logic         blk_set_q;
-  logic         mark_q;
   logic         locked_q;
   logic         absent_q;
   logic         rsp_valid_q;
@@ -95,7 +94,7 @@ module rmt_engine (
 
   logic         clk_command;
   logic         accept;
-  logic         command_ok;
+  logic         reserved_clear;
   logic         reassign;
   logic         resume;
   logic [1:0]   slice;
@@ -108,11 +107,13 @@ module rmt_engine (
   logic         completed;
 
   // command decode at the accepting edge
+  // only the response, the lock and blk_set are decoded from the pins. The sequence starts from
+  // blk_set on the next edge, so the command pins stay a few gates from their flops.
   assign cmd_ready = ready_q & ~rst;
   assign accept = cmd_valid & cmd_ready;
-  assign command_ok = cmd_data[61:48] == '0;
-  assign reassign = command_ok & (cmd_data[63:62] == 2'b01);
-  assign resume = command_ok & (cmd_data[63:62] == 2'b10);
+  assign reserved_clear = cmd_data[61:48] == '0;
+  assign reassign = reserved_clear & (cmd_data[63:62] == 2'b01);
+  assign resume = reserved_clear & (cmd_data[63:62] == 2'b10);
 
   // command bank
   rmt_clock_gate u_gate_command (
@@ -166,7 +167,6 @@ module rmt_engine (
       ready_q <= 1'b0;
       blk_valid_q <= 1'b0;
       blk_set_q <= 1'b0;
-      mark_q <= 1'b0;
       locked_q <= 1'b1;
       absent_q <= 1'b0;
       rsp_valid_q <= 1'b0;
@@ -179,32 +179,29 @@ module rmt_engine (
       purge_q <= 1'b0;
       line_q <= '0;
     end else begin
-      ready_q <= init_done & (((state_q == IDLE) & ~accept) | (state_q == FINISH));
-      blk_set_q <= 1'b0;
-      mark_q <= 1'b0;
+      ready_q <= init_done & (((state_q == IDLE) & ~accept & ~blk_set_q) | (state_q == FINISH));
+      blk_set_q <= accept & reassign;
       rsp_valid_q <= 1'b0;
       if (blk_valid_q) begin
         needs_pass_q <= needs_pass_q | joins;
       end
 
+      // resume and rejected commands answer from the accepting edge
+      if (accept) begin
+        rsp_valid_q <= ~reassign;
+        rsp_status_q <= resume ? STATUS_RESUMED : STATUS_REJECTED;
+      end
+      if (accept & resume) begin
+        locked_q <= 1'b0;
+      end
+
       case (state_q)
         IDLE: begin
-          if (accept) begin
-            if (reassign) begin
-              blk_valid_q <= 1'b1;
-              blk_set_q <= 1'b1;
-              mark_q <= 1'b1;
-              absent_q <= 1'b0;
-              needs_pass_q <= '0;
-              state_q <= READ;
-            end else begin
-              rsp_valid_q <= 1'b1;
-              rsp_status_q <= resume ? STATUS_RESUMED : STATUS_REJECTED;
-              state_q <= FINISH;
-            end
-            if (resume) begin
-              locked_q <= 1'b0;
-            end
+          if (blk_set_q) begin
+            blk_valid_q <= 1'b1;
+            absent_q <= 1'b0;
+            needs_pass_q <= joins;
+            state_q <= READ;
           end
         end
 
@@ -317,9 +314,10 @@ module rmt_engine (
   assign blk_set = blk_set_q;
 
   // fills accepted once the final write is requested are applied after it as ordinary fills.
-  assign join_open = blk_valid_q & (state_q != WRITE) & (state_q != WRITE_WAIT);
+  // blk_set opens the joins from the accepting edge, one edge before the block register is valid.
+  assign join_open = (blk_valid_q | blk_set_q) & (state_q != WRITE) & (state_q != WRITE_WAIT);
   assign locked = locked_q;
-  assign mark_valid = mark_q;
+  assign mark_valid = blk_set_q;
 
   // slice requests
   assign eng_rd_req = rd_req_q;
@@ -330,11 +328,11 @@ module rmt_engine (
   assign fab_data = {purge_q, line_q, page_q};
 
   // response
-  assign cmd_rsp_valid = rsp_valid_q & ~rst;
+  assign cmd_rsp_valid = rsp_valid_q;
   assign cmd_rsp_data = {rsp_status_q, id_q};
 
   // status
-  assign busy = (state_q != IDLE) & (state_q != FINISH);
+  assign busy = blk_set_q | ((state_q != IDLE) & (state_q != FINISH));
   assign state = state_q;
   assign cmd_id = id_q;
   assign page_absent = absent_q;

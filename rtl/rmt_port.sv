@@ -67,6 +67,7 @@ module rmt_port #(
   logic [SBW-1:0]  token1_q;
   logic            alloc_valid_q;
   logic            alloc_spare_q;
+  logic [SBW-1:0]  alloc_entry_q;
   logic            verdict_valid_q;
   logic [11:0]     verdict_q;
   logic [SBW-1:0]  verdict_entry_q;
@@ -171,10 +172,13 @@ module rmt_port #(
       alloc_valid_q <= accept;
     end
     alloc_spare_q <= load_spare;
+    alloc_entry_q <= token0_q;
   end
 
+  // an accepted check always takes token 0, so the entry is copied without the skid buffer's select,
+  // which would otherwise sit ahead of the scoreboard's entry decode
   assign alloc_valid = alloc_valid_q;
-  assign alloc_entry = alloc_spare_q ? spare_entry_q : head_entry_q;
+  assign alloc_entry = alloc_entry_q;
   assign alloc_page = alloc_spare_q ? spare_check_q[29:0] : head_check_q[29:0];
   assign alloc_tag = alloc_spare_q ? spare_check_q[47:40] : head_check_q[47:40];
 

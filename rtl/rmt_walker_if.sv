@@ -36,10 +36,15 @@ module rmt_walker_if (
 );
 
   // miss arbitration
-  logic [1:0] miss_pointer;
-  logic [1:0] miss_slice;
-  logic       miss_found;
-  logic       miss_load;
+  logic [1:0]  miss_pointer;
+  logic [1:0]  miss_slice;
+  logic        miss_found;
+  logic        miss_take;
+  logic        miss_load;
+  logic [39:0] miss_request;
+  logic [39:0] miss_request_q;
+  logic        miss_spare_valid;
+  logic [39:0] miss_spare;
 
   always_comb begin
     miss_slice = miss_pointer;
@@ -52,11 +57,15 @@ module rmt_walker_if (
     end
   end
 
+  // A request is taken from the slices only while the spare stage is empty, so the take and the
+  // arbitration depend on registers alone. miss_ready only enables the output register.
+  assign miss_take = miss_found && !miss_spare_valid;
   assign miss_load = !miss_valid || miss_ready;
+  assign miss_request = {mshr_key[miss_slice], mshr_page[miss_slice]};
 
   always_comb begin
     mshr_take = 4'h0;
-    if (miss_load && miss_found) begin
+    if (miss_take) begin
       mshr_take[miss_slice] = 1'b1;
     end
   end
@@ -64,16 +73,29 @@ module rmt_walker_if (
   always_ff @(posedge clk) begin
     if (rst) begin
       miss_valid <= 1'b0;
-      miss_data <= '0;
+      miss_spare_valid <= 1'b0;
       miss_pointer <= 2'd0;
-    end else if (miss_load) begin
-      miss_valid <= miss_found;
-      if (miss_found) begin
-        miss_data <= {24'h0, mshr_key[miss_slice], mshr_page[miss_slice]};
+    end else begin
+      if (miss_load) begin
+        miss_valid <= miss_spare_valid || miss_take;
+      end
+      miss_spare_valid <= (miss_spare_valid || miss_take) && !miss_load;
+      if (miss_take) begin
         miss_pointer <= miss_slice + 2'd1;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (miss_load) begin
+      miss_request_q <= miss_spare_valid ? miss_spare : miss_request;
+    end
+    if (miss_take) begin
+      miss_spare <= miss_request;
+    end
+  end
+
+  assign miss_data = {24'h0, miss_request_q};
 
   // fill skid buffer
   logic [63:0] fill_entry [2];
@@ -148,8 +170,10 @@ module rmt_walker_if (
     end
   end
 
+  // While ready is high the slot at write_index is free, so it takes fill_data on every such edge
+  // and fill_valid reaches only the valid bits and the indices.
   always_ff @(posedge clk) begin
-    if (fill_push) begin
+    if (ready_register) begin
       fill_entry[write_index] <= fill_data;
     end
   end
