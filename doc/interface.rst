@@ -207,7 +207,9 @@ port 3 at the east end.
      - 32
      - west
      - pclk
-     - read data, defined at a read completed without error
+     - read data of the last completed transfer: the register for a read
+       completed without error, zero for a write, an error or after a
+       ``presetn`` reset; held until the next completion
    * - ``apb_ready``
      - out
      - 1
@@ -219,7 +221,8 @@ port 3 at the east end.
      - 1
      - west
      - pclk
-     - the access completes with an error
+     - the access completes with an error; held with ``apb_rdata`` until the
+       next completion, zero after a ``presetn`` reset
    * - ``clk``
      - in
      - 1
@@ -455,7 +458,8 @@ Misses and fills
 ----------------
 
 Each slice has 8 MSHR entries. A miss verdict with reason 00 allocates one, and
-one miss request is sent for it. Requests from the slices leave round-robin,
+one miss request is sent for it, unless a fill of the page frees the entry
+before its request has left. The request is then withdrawn. Requests from the slices leave round-robin,
 and their order is otherwise free. ``miss_valid`` and ``miss_data`` are held until
 ``miss_ready``. Checks do not wait for the miss port. When it is held off, the
 entries stay in use and further misses of the slice report reason 01 or 10.
@@ -501,8 +505,8 @@ accepted after the entry was allocated.
      - present, other key
      - not written, counted as a dropped fill
 
-The victim is an invalid way, else an uncorrectable way, else a way chosen
-round-robin. Installing a page can evict another page of the set,
+The victim is the lowest invalid way, else the lowest uncorrectable way, else a
+way chosen round-robin. A corrected word counts by its corrected state. Installing a page can evict another page of the set,
 whose next check then misses.
 
 Reassignment

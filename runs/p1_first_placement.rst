@@ -63,3 +63,16 @@ both break the rule that port paths register at the pins. Both are changed in
 the RTL before the clock tree is built.
 
 Not checked in this run: hold, clock tree, routing and parasitics.
+
+Second run
+----------
+
+Run P2 repeated the placement on commit affd8b6, after the command and
+miss-ready pins were registered. Synthesis gave 60,655 cells (16 SRAMs, SLVT
+26%), and the floorplan check passed all 17 items at 51.97% utilization after
+halos. The worst setup slack is +0.6 ps, TNS 0. The worst paths no longer
+start at a pin: they run from a slice's MSHR valid bits through its request
+selection and the walker interface's round-robin choice to the miss request
+registers, across the die from the east quads to the west edge. Placement
+repair stops at zero slack, so the figure says that timing is met here, not
+by how much.

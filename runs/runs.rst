@@ -28,6 +28,16 @@ parasitics. A dash means that the stage was not reached.
      - -
      - 20,130 (cells and SRAMs, die 217.8 x 145.3 um)
      - First placement
+   * - P2
+     - affd8b6
+     - global placement
+     - +0.6
+     - 0
+     - -
+     - -
+     - -
+     - 20,188 (die 218.2 x 145.5 um)
+     - First placement, second run
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).

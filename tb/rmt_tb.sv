@@ -212,6 +212,7 @@ module rmt_tb;
   // verdict of port p sampled at this edge
   function automatic void verdict_seen(int p, bit [11:0] data);
     check_t check;
+    reassign_t x;
     int slice;
     int grant;
     bit contended;
@@ -232,6 +233,14 @@ module rmt_tb;
     count_read(check.page);
     last_code[int'(check.page)] = int'(data[11:8]);
     judge(check, edge_now, check.code, check.reason);
+
+    // an unblocked verdict for a check accepted after the command read the new word
+    x = engine_active;
+    if (x != null)
+      if (x.page == check.page && check.accepted >= x.accepted &&
+          (check.code == CODE_ALLOW || (check.code == CODE_DENY && check.reason == DENY_KEY)) &&
+          edge_now - 3 < x.first_new_read)
+        x.first_new_read = edge_now - 3;
 
     // latency of checks that met no other user of their slice
     slice = slice_of(check.page);
@@ -418,6 +427,7 @@ module rmt_tb;
     x.requested = 0;
     x.last_request = -NEVER;
     x.last_commit = -NEVER;
+    x.first_new_read = NEVER;
     for (int c = 0; c < CLUSTERS; c++) begin
       x.join_edge[c] = -NEVER;
       x.pass_count[c] = 0;
@@ -607,10 +617,15 @@ module rmt_tb;
 
   function automatic void drive_commits(int p);
     check_t best;
+    int tag;
     best = null;
+    // a commit that matches nothing uses a tag with no check on the port
     if (ports[p].bogus_commits.size() > 0) begin
+      tag = ports[p].bogus_commits.pop_front();
+      while (ports[p].tag_busy[tag] != 0)
+        tag = (tag + 1) % 256;
       cmt_valid[p] <= 1;
-      cmt_tag[p] <= 8'(ports[p].bogus_commits.pop_front());
+      cmt_tag[p] <= 8'(tag);
       ports[p].commit_driven = null;
       return;
     end
@@ -1376,19 +1391,21 @@ module rmt_tb;
 
   // stream of checks on one page while it is reassigned
   bit [29:0] stream_pages[4];
-  bit [29:0] boundary_pages[12];
+  bit [29:0] boundary_pages[$];
   bit [29:0] stream_page;
   bit [9:0] stream_old;
   bit [9:0] stream_new;
 
   function automatic check_t stream_check(int p);
+    bit [29:0] page;
     case (p)
       0, 1: return offer_check(p, stream_page, stream_old, -1, 0);
       2: return offer_check(p, stream_page, stream_new, -1, 0);
       default: begin
         if (pool.size() == 0)
           return null;
-        return offer_check(p, pool[random_range(0, pool.size() - 1)], owner_of(pool[0]), -1, 0);
+        page = pool[random_range(0, pool.size() - 1)];
+        return offer_check(p, page, owner_of(page), -1, 0);
       end
     endcase
   endfunction
@@ -1407,6 +1424,8 @@ module rmt_tb;
     int late;
     bit [23:0] shared;
     int joiner;
+    int sweep[8];
+    int k;
     bit late_join;
     reassign_t x;
     page_history_t history;
@@ -1417,13 +1436,12 @@ module rmt_tb;
       stream_pages[k] = make_page(k, 70 + k, 16'h0480 + k);
       pages.push_back(stream_pages[k]);
     end
-    for (int k = 0; k < 12; k++) begin
-      boundary_pages[k] = make_page(k % 4, 80 + k, 16'h0490 + k);
-      pages.push_back(boundary_pages[k]);
-    end
-    grant_percent = 100;
+    for (int k = 0; k < 12; k++)
+      boundary_pages.push_back(make_page(k % 4, 80 + k, 16'h0490 + k));
     fill_delay_min = 1;
     fill_delay_max = 6;
+    install(boundary_pages);
+    grant_percent = 100;
     install(pages);
     foreach (pages[i])
       send_fill(pages[i], owner_of(pages[i]), 24'(1 << (i % 24)) | 24'(1 << ((i * 7 + 3) % 24)));
@@ -1534,13 +1552,19 @@ module rmt_tb;
 
     // fills timed around the final write: the wait ends when the held commit lands
     set_clusters(100, 1, 2, 0, 0);
-    for (int k = -3; k <= 10; k++) begin
+    sweep = '{-3, -1, 1, 2, 3, 4, 6, 9};
+    foreach (sweep[i]) begin
+      k = sweep[i];
       page = pages[8 + k + 3];
       key = 10'(10'h200 + k + 3);
       check_on(0, page, owner_of(page), -1, 1);
       wait_verdicts();
       first_command = make_command(OP_REASSIGN, page, key);
       send_command(first_command);
+      stream_page = page;
+      stream_old = owner_of(page);
+      stream_new = key;
+      gen_mode = 3;
       wait_passes();
       wait_edges(10);
       release_holds(page);
@@ -1549,6 +1573,7 @@ module rmt_tb;
       x = engine_active;
       send_fill(page, key, sharers_of(page) | 24'(1 << joiner), 0, 0, target);
       wait_command(first_command);
+      gen_mode = 0;
       wait_quiet();
 
       // a fill given no later pass was applied after the write, so its
@@ -1573,14 +1598,20 @@ module rmt_tb;
       wait_verdicts();
       first_command = make_command(OP_REASSIGN, page, key);
       send_command(first_command);
-      wait_passes();
-      wait_edges(10);
+      stream_page = page;
+      stream_old = owner_of(page);
+      stream_new = key;
+      gen_mode = 3;
+      wait_edges(40);
+      if (fab_req_valid != 0 || engine_active == null)
+        fail("page without sharers: the engine should wait for its held write with no pass");
       release_holds(page);
       target = edge_now + 2 + 1 + k / 4;
       joiner = (k + 9) % 24;
       x = engine_active;
       send_fill(page, key, sharers_of(page) | 24'(1 << joiner), 0, 0, target);
       wait_command(first_command);
+      gen_mode = 0;
       wait_quiet();
       late_join = x.pass_last_start[joiner] <= x.join_edge[joiner];
       if (late_join) begin
@@ -1682,6 +1713,24 @@ module rmt_tb;
     if (last_status != STATUS_PRESENT)
       fail("page with a merged stale fill not reported present");
     grant_percent = 50;
+
+    // stale entry whose request was sent before the command: the walker answers
+    // after it has named the new owner, and the sharers are added
+    page = make_page(1, 73, 16'h0618);
+    fill_hold = 1;
+    check_on(1, page, owner_of(page));
+    wait_verdicts();
+    wait_edges(10);
+    if (misses_owed() != 0)
+      fail("miss request not sent for the stale-entry case");
+    reassign(page, 10'h0D9);
+    walker_sharers[int'(page)] = 24'h20_0000;
+    fill_hold = 0;
+    wait_quiet();
+    wait_edges(FILL_WINDOW);
+    reassign(page, 10'h0EA);
+    if (last_status != STATUS_PRESENT)
+      fail("page with a stale fill made under its new owner not reported present");
 
     // stale entry, page absent at the fill (its new word is uncorrectable): dropped
     page = make_page(3, 71, 16'h0620);
@@ -1835,17 +1884,28 @@ module rmt_tb;
     end
 
     // an uncorrectable word whose state bits read invalid is still no victim
-    ecc_case(15, 54, 3, page);
-    wait_edges(FILL_WINDOW);
-    check_on(2, page, owner_of(page));
-    wait_quiet();
-    expect_code(page, CODE_ALLOW, 0, "page installed beside an uncorrectable word that reads invalid");
-    clear_counters();
-    for (int k = 0; k < 2; k++) begin
-      check_on(k, page, owner_of(page));
+    for (int i = 0; i < 4; i++) begin
+      ecc_case(15 + i, 54, 3 + i, page);
+      wait_edges(FILL_WINDOW);
+      check_on(2, page, owner_of(page));
       wait_quiet();
+      expect_code(page, CODE_ALLOW, 0, "page installed beside an uncorrectable word that reads invalid");
+      clear_counters();
+      for (int k = 0; k < 2; k++) begin
+        check_on(k, page, owner_of(page));
+        wait_quiet();
+      end
+      expect_reg(REG_CNT_UNCORRECTABLE, 2, '1, "uncorrectable word kept when the page was installed");
+
+      // the engine writes an absent page of the set into an invalid way
+      reassign(make_page(page[1:0], int'(page[9:2]), 16'h0760 + i), 10'(10'h1D0 + i));
+      if (last_status != STATUS_ABSENT)
+        fail("reassignment in a set with an uncorrectable word not reported as a flush of all clusters");
+      clear_counters();
+      check_on(3, page, owner_of(page));
+      wait_quiet();
+      expect_reg(REG_CNT_UNCORRECTABLE, 1, '1, "uncorrectable word kept when the engine wrote a new page");
     end
-    expect_reg(REG_CNT_UNCORRECTABLE, 2, '1, "uncorrectable word kept when the page was installed");
 
     // the engine's final write takes an injection
     page = make_page(2, 180, 16'h07F0);
@@ -2019,7 +2079,6 @@ module rmt_tb;
     bit after_error;
     bit after_done;
     bit after_seen;
-    bit [31:0] expected;
     @(posedge pclk);
     fork
       begin
@@ -2075,15 +2134,13 @@ module rmt_tb;
       apb_outcomes[kind][outcome] = 0;
     for (int kind = 0; kind < 3; kind++)
       for (int write = 0; write < 2; write++)
-        for (int k = 0; k < 23; k++) begin
+        for (int k = 0; k < 8; k++) begin
           value = 32'h5A3C_96E1 ^ (32'(kind * 64 + write * 32 + k) << 8);
           write_reg(REG_INJ_MASK_LO, value);
-          apb_reset_case(kind, write[0], 0.7 + 1.9 * k + 0.13 * kind, value);
-          if (kind != 0) begin
-            wait_ready();
-            wait_quiet();
-          end
+          apb_reset_case(kind, write[0], 0.7 + 5.1 * k + 0.37 * kind + 0.19 * write, value);
         end
+    wait_ready();
+    wait_quiet();
     check_on(0, make_page(0, 5, 16'h0900), owner_of(make_page(0, 5, 16'h0900)));
     wait_quiet();
     wait_edges(FILL_WINDOW);

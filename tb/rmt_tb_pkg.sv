@@ -590,6 +590,7 @@ package rmt_tb_pkg;
     bit [23:0] requested;
     int last_request;
     int last_commit;
+    int first_new_read;
   endclass
 
   class page_history_t;
@@ -1267,6 +1268,11 @@ package rmt_tb_pkg;
     holding_t entry;
     longint key;
     int settle;
+    // a check that read the new owner's word shows the write had landed
+    if (x.last_request > x.first_new_read)
+      fail($sformatf("page %08h: new owner written by edge %0d, before the pass requests that ended at %0d",
+                     x.page, x.first_new_read, x.last_request));
+
     // the wait for earlier writes cannot end before the last pass is done and the
     // last earlier commit is in, so a fill before then is a join that needs a pass
     settle = x.accepted + 1;
