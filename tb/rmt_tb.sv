@@ -149,6 +149,8 @@ module rmt_tb;
   int resets_seen;
   int reset_serial;
   bit sp_waits_commits;
+  realtime core_edge_time;
+  realtime core_period;
 
   // stimulus policy
   int gen_mode;
@@ -190,6 +192,20 @@ module rmt_tb;
   // offers made in the first cycle after the core reset ends
   bit burst_after_reset;
   bit [29:0] burst_page;
+
+  // what the ports show of the engine at each core edge
+  typedef struct packed {
+    bit busy;
+    bit offered;
+    bit purge;
+    bit page_match;
+    bit [1:0] last_kind;
+  } engine_seen_t;
+
+  localparam int SEEN_EDGES = 1024;
+  localparam int ENGINE_SLACK = 3;
+  engine_seen_t engine_seen[SEEN_EDGES];
+  bit [1:0] engine_last_kind;
 
   // per set read tallies for the ECC counters
   int set_reads[int];
@@ -409,6 +425,7 @@ module rmt_tb;
       fail($sformatf("command ID %0d accepted while ID %0d is in progress", command.id, command_open.id));
     command.accepted = edge_now;
     command_open = command;
+    engine_last_kind = 0;
     if (command.bogus)
       return;
     if (command.op == OP_RESUME) begin
@@ -682,8 +699,11 @@ module rmt_tb;
     fill_t fill;
     command_t command;
     bit pending;
+    engine_seen_t seen;
 
     edge_now++;
+    core_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
 
     // with test_mode high the reset pin acts directly
     if (test_mode) begin
@@ -873,6 +893,21 @@ module rmt_tb;
       cmd_data <= 0;
     end
 
+    // engine as seen at the ports
+    seen = '0;
+    if (command_open != null)
+      seen.busy = 1;
+    if (judged && !output_rule && fab_req_valid != 0) begin
+      seen.offered = 1;
+      seen.purge = fab_req_data[36];
+      engine_last_kind = fab_req_data[36] ? 2'd1 : 2'd2;
+    end
+    if (engine_active != null)
+      if (fab_req_data[29:0] == engine_active.page)
+        seen.page_match = 1;
+    seen.last_kind = engine_last_kind;
+    engine_seen[edge_now % SEEN_EDGES] = seen;
+
     -> edge_done;
   end
 
@@ -884,6 +919,8 @@ module rmt_tb;
   bit core_int_p;
   int pedge;
   bit apb_busy;
+  int apb_setup_edge;
+  int apb_done_edge;
 
   always @(posedge pclk) begin : apb_edge
     pedge++;
@@ -901,6 +938,51 @@ module rmt_tb;
     core_sync1_p = !rst_n;
   end
 
+  // read data and error of the last completion, seen in the middle of each pclk cycle
+  bit apb_result_judged;
+  bit [31:0] apb_rdata_held;
+  bit apb_slverr_held;
+  int apb_completions;
+  bit apb_reset_before;
+
+  // the outputs are defined from the third edge after presetn falls, so the
+  // first cycle of the reset is not judged
+  always @(negedge pclk) begin : apb_result
+    bit in_reset;
+    bit first_cycle;
+    in_reset = test_mode ? prst_sync1 : prst_int;
+    first_cycle = in_reset && !apb_reset_before;
+    apb_reset_before = in_reset;
+    if (first_cycle) begin
+      apb_rdata_held = 0;
+      apb_slverr_held = 0;
+    end else if (in_reset) begin
+      apb_result_judged = 1;
+      if (apb_rdata != 0 || apb_slverr)
+        fail($sformatf("apb_rdata %08h, apb_slverr %b while the APB side is in reset, expected zero", apb_rdata,
+                       apb_slverr));
+      apb_rdata_held = 0;
+      apb_slverr_held = 0;
+    end else if (apb_result_judged) begin
+      if (apb_ready) begin
+        apb_completions++;
+        if (apb_slverr && apb_rdata != 0)
+          fail($sformatf("access to %03h completed with slverr and apb_rdata %08h", apb_addr, apb_rdata));
+        if (apb_write && apb_rdata != 0)
+          fail($sformatf("write of %03h completed with apb_rdata %08h", apb_addr, apb_rdata));
+        if (!apb_write && !apb_slverr && apb_addr == REG_ID && apb_rdata != ID_VALUE)
+          fail($sformatf("read of ID completed with apb_rdata %08h", apb_rdata));
+        apb_rdata_held = apb_rdata;
+        apb_slverr_held = apb_slverr;
+      end else if (apb_rdata != apb_rdata_held || apb_slverr != apb_slverr_held) begin
+        fail($sformatf("apb_rdata %08h, apb_slverr %b changed without a completion (held %08h, %b)", apb_rdata,
+                       apb_slverr, apb_rdata_held, apb_slverr_held));
+        apb_rdata_held = apb_rdata;
+        apb_slverr_held = apb_slverr;
+      end
+    end
+  end
+
   // the requester is in the APB reset domain
   always @(negedge presetn) begin
     apb_sel <= 0;
@@ -913,7 +995,8 @@ module rmt_tb;
     int waited;
     int limit;
     int start_reset;
-    wait (!apb_busy);
+    while (apb_busy)
+      wait (!apb_busy);
     apb_busy = 1;
     done = 0;
     error = 0;
@@ -932,6 +1015,7 @@ module rmt_tb;
     apb_addr = addr;
     apb_wdata = wdata;
     @(posedge pclk);
+    apb_setup_edge = edge_now;
     start_reset = resets_seen;
     core_reset_seen = core_int_p || core_sync1_p || !rst_n;
     #0.1;
@@ -954,6 +1038,7 @@ module rmt_tb;
         rdata = apb_rdata;
         error = apb_slverr;
         done = 1;
+        apb_done_edge = edge_now;
         break;
       end
       waited++;
@@ -1216,17 +1301,165 @@ module rmt_tb;
     bit done;
     bit core_reset_seen;
     bit [11:0] addr;
+    bit engine_next;
+    int first;
+    int last;
+    engine_next = 0;
     while (apb_background) begin
-      addr = chance(50) ? REG_ID : REG_STATUS;
+      addr = chance(50) ? REG_ID : engine_next ? REG_ENGINE : REG_STATUS;
+      if (addr != REG_ID)
+        engine_next = !engine_next;
       apb_access(0, addr, 0, data, error, done, core_reset_seen);
+      first = apb_setup_edge;
+      last = apb_done_edge;
       if (done && !error && addr == REG_ID && data != ID_VALUE)
         fail($sformatf("ID read %08h", data));
       if (done && !error && addr == REG_STATUS && data[31:3] != 0)
         fail($sformatf("STATUS read %08h has reserved bits set", data));
       if (done && error && !core_reset_seen)
         fail($sformatf("read of %03h completed with slverr outside a core reset", addr));
+      if (done && !error && !core_reset_seen && addr != REG_ID) begin
+        wait_edges(ENGINE_SLACK + 1);
+        engine_read_check(addr, data, first, last);
+      end
       repeat (random_range(2, 12)) @(posedge pclk);
     end
+  endtask
+
+  // STATUS[2] and ENGINE[3:0] against the port view around the read
+  function automatic bit engine_state_fits(int state, engine_seen_t seen);
+    case (state)
+      0: return !seen.busy;
+      1, 2, 3, 10, 11, 12: return seen.busy && !seen.offered;
+      4, 5: return seen.busy && seen.offered && seen.purge && seen.page_match;
+      6: return seen.busy && !seen.offered && seen.last_kind == 1;
+      7, 8: return seen.busy && seen.offered && !seen.purge && seen.page_match;
+      9: return seen.busy && !seen.offered && seen.last_kind == 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  int engine_reads[16];
+  int status_busy_reads;
+
+  function automatic void engine_read_check(bit [11:0] addr, bit [31:0] data, int first, int last);
+    engine_seen_t seen;
+    bit all_idle;
+    bit all_busy;
+    bit all_purge;
+    bit all_flush;
+    bit fits;
+    int state;
+    all_idle = 1;
+    all_busy = 1;
+    all_purge = 1;
+    all_flush = 1;
+    fits = 0;
+    state = int'(data[3:0]);
+    if (first - ENGINE_SLACK < 1 || last + ENGINE_SLACK > edge_now || last - first + 2 * ENGINE_SLACK >= SEEN_EDGES)
+      return;
+    for (int e = first - ENGINE_SLACK; e <= last + ENGINE_SLACK; e++) begin
+      seen = engine_seen[e % SEEN_EDGES];
+      if (seen.busy)
+        all_idle = 0;
+      else
+        all_busy = 0;
+      if (!(seen.offered && seen.purge && seen.page_match))
+        all_purge = 0;
+      if (!(seen.offered && !seen.purge && seen.page_match))
+        all_flush = 0;
+      if (engine_state_fits(state, seen))
+        fits = 1;
+    end
+    if (addr == REG_STATUS) begin
+      if (data[2])
+        status_busy_reads++;
+      if (data[2] && all_idle)
+        fail($sformatf("STATUS %08h shows a command in progress, none was in progress between edges %0d and %0d", data,
+                       first, last));
+      if (!data[2] && all_busy)
+        fail($sformatf("STATUS %08h shows no command in progress, one was in progress between edges %0d and %0d", data,
+                       first, last));
+      return;
+    end
+    engine_reads[state]++;
+    if (data[31:17] != 0 || data[7:4] != 0)
+      fail($sformatf("ENGINE %08h has reserved bits set", data));
+    if (!fits)
+      fail($sformatf("ENGINE state %0d between edges %0d and %0d does not fit what the ports showed", state, first,
+                     last));
+    if (all_purge && state != 4 && state != 5)
+      fail($sformatf("ENGINE state %0d while a purge was offered between edges %0d and %0d", state, first, last));
+    if (all_flush && state != 7 && state != 8)
+      fail($sformatf("ENGINE state %0d while a flush was offered between edges %0d and %0d", state, first, last));
+  endfunction
+
+  task automatic engine_read(bit [11:0] addr, bit aligned = 0);
+    bit [31:0] data;
+    bit error;
+    bit done;
+    bit core_reset_seen;
+    int first;
+    int last;
+    apb_access(0, addr, 0, data, error, done, core_reset_seen, aligned);
+    first = apb_setup_edge;
+    last = apb_done_edge;
+    if (!done || error || core_reset_seen)
+      return;
+    wait_edges(ENGINE_SLACK + 1);
+    engine_read_check(addr, data, first, last);
+  endtask
+
+  // register reads for as long as engine_watch is set
+  bit engine_watch;
+  bit engine_reading;
+
+  task automatic engine_reader();
+    engine_reading = 1;
+    while (engine_watch) begin
+      engine_read(REG_STATUS);
+      engine_read(REG_ENGINE);
+    end
+    engine_reading = 0;
+  endtask
+
+  // a STATUS read whose core sample moves one edge a step across the purge
+  // load of a pass that a join starts while the engine waits for a held write
+  task automatic busy_sweep();
+    bit [29:0] page;
+    bit [9:0] key;
+    command_t command;
+    int first;
+    int due;
+    page = make_page(1, 96, 16'h04F8);
+    install('{page});
+    set_clusters(100, 2, 2, 0, 0);
+    reassign(page, 10'h2F0);
+    wait_quiet();
+    for (int offset = -6; offset < 26; offset++) begin
+      key = 10'(10'h300 + offset + 6);
+      check_on(0, page, owner_of(page), -1, 1);
+      wait_verdicts();
+      command = make_command(OP_REASSIGN, page, key);
+      send_command(command);
+      wait_edges(30);
+
+      // the setup phase is sampled two pclk edges on, so the fill is timed
+      // from the core edges counted up to then
+      @(posedge pclk);
+      first = edge_now + int'($floor(($realtime + 10.0 - core_edge_time) / core_period));
+      due = first + offset;
+      send_fill(page, key, 24'(1 << ((offset + 6) % 24)), 0, 0, due);
+      @(posedge pclk);
+      engine_read(REG_STATUS, 1);
+      if (apb_setup_edge != first)
+        fail($sformatf("busy sweep: setup sampled at edge %0d, %0d was expected", apb_setup_edge, first));
+      wait_passes();
+      release_holds(page);
+      wait_command(command);
+      wait_quiet();
+    end
+    set_clusters(80, 8, 30, 0, 1);
   endtask
 
   // tests
@@ -1452,6 +1685,10 @@ module rmt_tb;
     // purge meets a live TLB and the line comes back
     set_clusters(80, 8, 30, 0, 1);
     clear_counters();
+    engine_watch = 1;
+    fork
+      engine_reader();
+    join_none
 
     // R2: old and new key checks every cycle across the whole reassignment, one
     // page per slice; the engine waits on a held write meanwhile
@@ -1644,9 +1881,16 @@ module rmt_tb;
     expect_reg(REG_CNT_UNEXPECTED_ACKS, expected_acks, '1, "late acknowledgements");
     if (expected_acks == 0)
       fail("no late acknowledgement was exercised");
+    engine_watch = 0;
+    wait (!engine_reading);
     expect_reg(REG_STATUS, 1, 32'h7, "reassign idle status");
     expect_reg(REG_ENGINE, {16'd0, first_command.id, 8'd0}, 32'h0000_FF0F, "engine idle");
     check_counters("reassign");
+    $display("engine reads by state: %p, STATUS reads with a command in progress %0d", engine_reads,
+             status_busy_reads);
+    if (engine_reads[3] == 0 || engine_reads[7] + engine_reads[8] == 0 || status_busy_reads == 0)
+      fail("register reads missed the settle and flush states");
+    busy_sweep();
   endtask
 
   task automatic test_fills();
@@ -1839,6 +2083,103 @@ module rmt_tb;
     end
   endtask
 
+  // victim order in a fresh set: clean pages in the lowest ways, then a word
+  // with bit 54 inverted so that its stored state reads invalid, then another
+  // page; a second bit makes the word uncorrectable, without it the word
+  // counts as valid by its corrected state
+  task automatic victim_case(int slice, int set, int filled, int check_bit);
+    bit [29:0] clean[$];
+    bit [29:0] faulty;
+    bit [29:0] page;
+    bit [29:0] last;
+    bit [63:0] mask;
+    bit [31:0] data;
+    bit double;
+    string name;
+    int index;
+    int tag;
+    tag = 16'h0B00 + (set - 200) * 8;
+    for (int k = 0; k < filled; k++)
+      clean.push_back(make_page(slice, set, tag + k));
+    faulty = make_page(slice, set, tag + 4);
+    page = make_page(slice, set, tag + 5);
+    last = make_page(slice, set, tag + 6);
+    index = int'(page[9:0]);
+    double = check_bit >= 0;
+    name = $sformatf("victim case slice %0d way %0d", slice, filled);
+    if (double)
+      name = {name, ", uncorrectable"};
+    else
+      name = {name, ", corrected"};
+    if (filled > 0)
+      install(clean);
+
+    // the faulty word lands in the lowest invalid way
+    mask = 64'd1 << 54;
+    if (double)
+      mask |= 64'd1 << check_bit;
+    write_reg(REG_INJ_MASK_LO, mask[31:0]);
+    write_reg(REG_INJ_MASK_HI, mask[63:32]);
+    write_reg(REG_INJ_CTRL, 32'(1 | (slice << 4)));
+    walker_injection[int'(faulty)] = double ? 2 : 1;
+    check_on(0, faulty, owner_of(faulty));
+    wait_quiet();
+    wait_edges(FILL_WINDOW);
+    expect_reg(REG_INJ_CTRL, 32'(slice << 4), 32'h31, {name, ": injection taken by the fill"});
+
+    // a new page of the set goes to the next invalid way
+    clear_counters();
+    check_on(1, page, owner_of(page));
+    wait_quiet();
+    wait_edges(FILL_WINDOW);
+    check_on(2, page, owner_of(page));
+    wait_quiet();
+    expect_code(page, CODE_ALLOW, 0, {name, ": page installed beside the faulty word"});
+    foreach (clean[i]) begin
+      check_on(3, clean[i], owner_of(clean[i]));
+      wait_quiet();
+      expect_code(clean[i], CODE_ALLOW, 0, {name, ": clean page kept"});
+    end
+    if (!double) begin
+      check_on(0, faulty, owner_of(faulty));
+      wait_quiet();
+      expect_code(faulty, CODE_ALLOW, 1, {name, ": corrected page kept"});
+    end
+    expect_reg(double ? REG_CNT_UNCORRECTABLE : REG_CNT_CORRECTED, set_reads[index], '1,
+               {name, ": faulty word counted by every read of its set"});
+    read_reg(REG_ECC_LAST, data);
+    if (data[1:0] != {double, 1'b1} || data[3:2] != 2'(slice) || data[5:4] != 2'(filled) || data[13:6] != 8'(set))
+      fail($sformatf("%s: ECC_LAST %08h, expected the faulty word in set %0d", name, data, set));
+
+    // the engine's read meets the faulty word too
+    reassign(page, 10'(10'h1C0 + slice));
+    if (last_status != (double ? STATUS_ABSENT : STATUS_PRESENT))
+      fail($sformatf("%s: reassignment of a present page answered %0d", name, last_status));
+    if (!double)
+      return;
+
+    // with no invalid way left the uncorrectable word is the victim
+    for (int k = filled + 2; k < 4; k++)
+      clean.push_back(make_page(slice, set, tag + k - 1));
+    if (clean.size() > filled)
+      install(clean[filled:clean.size() - 1]);
+    clear_counters();
+    check_on(0, last, owner_of(last));
+    wait_quiet();
+    wait_edges(FILL_WINDOW);
+    check_on(1, last, owner_of(last));
+    check_on(2, page, owner_of(page));
+    wait_quiet();
+    expect_code(last, CODE_ALLOW, 0, {name, ": page installed in a full set"});
+    expect_code(page, CODE_ALLOW, 0, {name, ": valid page kept over the uncorrectable word"});
+    foreach (clean[i]) begin
+      check_on(3, clean[i], owner_of(clean[i]));
+      wait_quiet();
+      expect_code(clean[i], CODE_ALLOW, 0, {name, ": valid page kept over the uncorrectable word"});
+    end
+    expect_reg(REG_CNT_UNCORRECTABLE, 2, '1, {name, ": uncorrectable word replaced by the install into a full set"});
+  endtask
+
   task automatic test_ecc();
     bit [29:0] page;
     int singles[5];
@@ -1905,6 +2246,12 @@ module rmt_tb;
       check_on(3, page, owner_of(page));
       wait_quiet();
       expect_reg(REG_CNT_UNCORRECTABLE, 1, '1, "uncorrectable word kept when the engine wrote a new page");
+    end
+
+    // victim order with the faulty word in ways 0 to 2
+    for (int k = 0; k < 4; k++) begin
+      victim_case(k, 200 + k, k % 3, 56 + 2 * k);
+      victim_case(k, 204 + k, (k + 1) % 3, -1);
     end
 
     // the engine's final write takes an injection
@@ -2220,6 +2567,7 @@ module rmt_tb;
     bit [29:0] pages[$];
     bit [29:0] misses[$];
     int outstanding;
+    int waited;
     bit [31:0] data;
     for (int k = 0; k < 16; k++)
       pages.push_back(make_page(k % 4, 230 + k, 16'h0A00 + k));
@@ -2253,9 +2601,27 @@ module rmt_tb;
     commit_delay_min = 1;
     commit_delay_max = 10;
     reassign(pages[3], 10'h321, 0, 0);
-    wait_edges(300);
+    wait_edges(100);
+    engine_read(REG_STATUS);
+    engine_read(REG_ENGINE);
+    engine_read(REG_ENGINE);
+    wait_edges(100);
     if (engine_active == null)
       fail("reassignment finished with every cluster refusing requests");
+    set_clusters(100, 1, 4, 0, 1);
+
+    // and again while a line flush is offered
+    waited = 0;
+    while (waited < 400 && !(fab_req_valid != 0 && !fab_req_data[36])) begin
+      wait_edges(1);
+      waited++;
+    end
+    set_clusters(0, 1, 4, 0, 1);
+    engine_read(REG_ENGINE);
+    engine_read(REG_STATUS);
+    engine_read(REG_ENGINE);
+    if (engine_reads[7] + engine_reads[8] == 0 || engine_reads[4] + engine_reads[5] == 0)
+      fail("register reads missed the purge and flush states held by the clusters");
     set_clusters(100, 1, 4, 0, 1);
     wait_edges(400);
     gen_mode = 0;
@@ -2347,6 +2713,21 @@ module rmt_tb;
     apb_background = 0;
     burst_after_reset = 0;
     burst_page = 0;
+    core_edge_time = 0;
+    core_period = 0;
+    apb_result_judged = 0;
+    apb_reset_before = 0;
+    apb_rdata_held = 0;
+    apb_slverr_held = 0;
+    apb_completions = 0;
+    apb_setup_edge = 0;
+    apb_done_edge = 0;
+    engine_seen = '{default: '0};
+    engine_last_kind = 0;
+    engine_reads = '{default: 0};
+    status_busy_reads = 0;
+    engine_watch = 0;
+    engine_reading = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2395,6 +2776,8 @@ module rmt_tb;
         fail($sformatf("port %0d ends with %0d checks without a verdict", p, ports[p].waiting.size()));
     if (misses_owed() > 0)
       fail($sformatf("%0d allocated MSHR entries never sent a miss request", misses_owed()));
+    if (apb_completions == 0)
+      fail("no APB completion was seen, so apb_rdata and apb_slverr went unchecked");
     if (failures == 0)
       $display("BENCH PASS");
     else

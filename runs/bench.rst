@@ -1,0 +1,74 @@
+Testbench and mutants
+=====================
+
+Run B1: ``signoff run signoff/rmt.toml --only lock,design,bench`` on commit
+5598eea. Lock, design and all ten bench runs passed (190 s with the Verilator
+build).
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        14 of 14 items passed, 190 s
+   figures: bench_checks_per_cycle=4 bench_verdict_cycles=6
+
+Run M1: ``signoff run signoff/rmt.toml --only mutants -j 4`` on the same
+commit. The check passed (419 s), with 26 of 30 mutants caught over all
+modules and 17 of 20 in control logic. Each survivor and what was done about
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Finding
+   * - 2
+     - reset value of ``apb_rdata`` bit 7 inverted
+     - The interface defined ``apb_rdata`` only at a completed read, so no
+       test could see it. The interface now states the value held between
+       transfers, and the bench checks it in every cycle. Caught in M2.
+   * - 5
+     - engine busy flag compared against the wrong state code
+     - The bench read ``STATUS`` only at rest. It now reads the busy flag and
+       the engine state during reassignments, with a sweep that samples the
+       one-cycle purge-load state. Caught in M2.
+   * - 13
+     - clock of the read-modify-write bank's gate inverted
+     - Not observable in a zero-delay simulation: the bank loads half a cycle
+       early, and nothing reads it before the next rising edge. Left as a
+       survivor; gate-level timing covers the gate.
+   * - 26, 100
+     - joined flag of a fill lost on its way into slice 3
+     - A joined fill could reach the table after the release only if it
+       stayed queued for a whole pass (about 200 cycles), while a slice
+       takes a queued fill within about 10 cycles. No input sequence reaches
+       it in the RTL as built; the message model shows the hazard when the
+       queue can stall. Left as survivors.
+   * - 94
+     - an uncorrectable way taken as empty when a victim is chosen
+     - The interface now fixes the victim order, and the bench installs pages
+       into sets of every slice that hold an uncorrectable word (stored state
+       00) in way 0, 1 or 2 beside invalid ways, and requires the word to
+       stay. The mutant still survives: run alone against these cases, it
+       gave the same results at the ports. If the drawn bit is way 3's, an
+       uncorrectable way 3 and an invalid way 3 come last in the same order,
+       which would make it equivalent; this was not confirmed.
+   * - 99
+     - a join in the decision cycle no longer cancels the final write
+     - Equivalent in this design: walker joins stop once the final write is
+       requested, and a slice runs one read-modify-write at a time, so no
+       join can arrive between the request and the decision. Left as a
+       survivor.
+
+Run M2: the same check after the bench gained the three checks above
+(``-j 4``, 482 s). It caught 28 of 30 mutants over all modules and 17 of 20 in
+control logic; two were proved equivalent and replaced. The survivors are 13,
+26, 94, 99 and 100, for the reasons in the table. Each new check was seen to
+fail once with its expected value changed in a scratch copy.
+
+One finding of the new APB check: in the one ``pclk`` cycle after ``presetn``
+takes effect, ``apb_rdata`` can still show the data of a read that the reset
+cut off. The interface defines the completion outputs only from the third edge
+after the pin falls, so the bench allows that cycle.
