@@ -328,7 +328,7 @@ module rmt_engine (
   assign fab_data = {purge_q, line_q, page_q};
 
   // response
-  assign cmd_rsp_valid = rsp_valid_q;
+  assign cmd_rsp_valid = rsp_valid_q & ~rst;
   assign cmd_rsp_data = {rsp_status_q, id_q};
 
   // status

@@ -43,7 +43,7 @@ module rmt_fabric_if (
     end
   end
 
-  assign fab_req_valid = valid_q;
+  assign fab_req_valid = valid_q & {24{~rst}};
   assign fab_req_data = data_q;
   assign pending = valid_q;
 

@@ -60,7 +60,12 @@ module rmt_walker_if (
   // A request is taken from the slices only while the spare stage is empty, so the take and the
   // arbitration depend on registers alone. miss_ready only enables the output register.
   assign miss_take = miss_found && !miss_spare_valid;
-  assign miss_load = !miss_valid || miss_ready;
+
+  // Valid outputs are masked like the readies, so that nothing is offered while the logic is in reset.
+  logic miss_valid_q;
+
+  assign miss_valid = miss_valid_q & ~rst;
+  assign miss_load = !miss_valid_q || miss_ready;
   assign miss_request = {mshr_key[miss_slice], mshr_page[miss_slice]};
 
   always_comb begin
@@ -72,12 +77,12 @@ module rmt_walker_if (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      miss_valid <= 1'b0;
+      miss_valid_q <= 1'b0;
       miss_spare_valid <= 1'b0;
       miss_pointer <= 2'd0;
     end else begin
       if (miss_load) begin
-        miss_valid <= miss_spare_valid || miss_take;
+        miss_valid_q <= miss_spare_valid || miss_take;
       end
       miss_spare_valid <= (miss_spare_valid || miss_take) && !miss_load;
       if (miss_take) begin

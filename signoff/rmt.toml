@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -34,3 +34,50 @@ name = ["chk*", "vrd*", "cmt*", "fab_*", "cmd_*", "miss_*", "fill_*", "apb_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
+
+# Scan ports have no locked budget; they take the south budget, and the APB budget on chain 16's pclk.
+[[timing.port]]
+name = ["scan_in[16]", "scan_out[16]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# the APB crossing: a four-phase request and acknowledge with held data
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_wdata", "u_apb.req_addr", "u_regs.ack_error", "u_regs.ack_rdata"]
+reason = "held data of the handshake, stable from before its request or acknowledge rises until the other side has answered; loaded only after the synchronised request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin is synchronised in every domain that it resets, on assertion and release"
+
+# outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["miss_data"]
+reason = "miss request bits 63 to 40 are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "the completer starts a transfer on apb_sel in either phase, so that an access whose setup phase fell inside a reset is still taken"
