@@ -9,9 +9,9 @@ export TMPDIR := /tmp
 
 all: place
 
-# lock, design, bench and mutants through the sign-off command
+# lock, design, bench, mutants and coverage through the sign-off command
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # the bench alone, for development
 bench:
@@ -25,11 +25,19 @@ model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 include flow/flow.mk
+include scripts/own.mk
 
 early: $(BUILD)/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early
 
-ci: bench-signoff place early check-floorplan
+ci: bench-signoff x-after-reset place early check-floorplan
+
+# layout to GDS, every check of the sign-off command, then the project's own scripts
+signoff: $(FLOW_BUILD)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/rmt || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -14,12 +14,15 @@ define update_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan flow-hash-always
+.PHONY: synth floorplan place cts route final check-floorplan flow-hash-always
 flow-hash-always:
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/1_synth.sha: flow-hash-always
 	$(call update_hash,$(RTL_FILES) flow/config.mk constraints/rmt_func.sdc)
@@ -32,10 +35,10 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sha
 	cp $(orfs_results)/1_synth.odb $(FLOW_BUILD)/1_synth.odb
 	cp $(orfs_results)/1_2_yosys.v $@
 
-# stage name, previous result, script
+# stage name, previous result, script, further inputs
 define flow_stage
 $(FLOW_BUILD)/$(1).sha: $(2) flow-hash-always
-	$$(call update_hash,$(2) flow/$(3).tcl $(flow_common))
+	$$(call update_hash,$(2) flow/$(3).tcl $(flow_common) $(4))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha
 	$(flow_openroad) flow/$(3).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1).log; exit 1)
@@ -49,6 +52,27 @@ $(eval $(call flow_stage,2_5_m7_reserve,$(FLOW_BUILD)/2_4_taps.odb,m7_reserve))
 $(eval $(call flow_stage,2_6_pdn,$(FLOW_BUILD)/2_5_m7_reserve.odb,pdn))
 $(eval $(call flow_stage,2_floorplan,$(FLOW_BUILD)/2_6_pdn.odb,scan_swap))
 $(eval $(call flow_stage,3_place,$(FLOW_BUILD)/2_floorplan.odb,place))
+$(eval $(call flow_stage,3_1_scan_stitch,$(FLOW_BUILD)/3_place.odb,scan_stitch))
+$(eval $(call flow_stage,4_cts,$(FLOW_BUILD)/3_1_scan_stitch.odb,cts,flow/corners.tcl))
+$(eval $(call flow_stage,5_1_grt,$(FLOW_BUILD)/4_cts.odb,global_route,flow/corners.tcl))
+$(eval $(call flow_stage,5_route,$(FLOW_BUILD)/5_1_grt.odb,detail_route,flow/corners.tcl))
+$(eval $(call flow_stage,6_final,$(FLOW_BUILD)/5_route.odb,final,flow/corners.tcl))
+
+# The layer map's LEF paths count from the DEF's folder, so the technology file is written beside the DEF.
+klayout_tech = $(FLOW_BUILD)/klayout.lyt
+asap7_dir = $(FLOW_HOME)/platforms/asap7
+$(klayout_tech): $(FLOW_BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(asap7_dir)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(asap7_dir)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(asap7_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(asap7_dir)/lef/fakeram_256x64.lef \
+	  --reference-dir $(abspath $(FLOW_BUILD)) --map-files $(wildcard $(asap7_dir)/*.map)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(klayout_tech)
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' $(flow_pin) klayout -zz -rd design_name=rmt -rd in_def=6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(asap7_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > 6_final_gds.log 2>&1 || (tail -40 6_final_gds.log; exit 1)
+	@grep -q ERROR $(FLOW_BUILD)/6_final_gds.log && { grep ERROR $(FLOW_BUILD)/6_final_gds.log | head; exit 1; } || true
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	PLACED_ODB=$(FLOW_BUILD)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl

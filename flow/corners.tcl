@@ -1,0 +1,48 @@
+set build $::env(FLOW_BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+source $platform_dir/liberty_suppressions.tcl
+
+# slow and fast corners; the SRAM has one typical view, so it serves both
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+}
+
+proc um {value} {
+  return [[ord::get_db_block] micronsToDbu $value]
+}
+
+proc dbu {value} {
+  return [[ord::get_db_block] dbuToMicrons $value]
+}
+
+# late arrival of the rising edge at every register clock pin, by corner
+proc report_clock_arrivals {clock} {
+  report_worst_slack -max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name] && $name eq $clock} {
+        dict lappend arrivals $corner [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  dict for {corner values} $arrivals {
+    set sorted [lsort -real $values]
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "clock %s corner %s: insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps, %d arrivals" \
+      $clock $corner $low $mean $high [expr {$high - $low}] [llength $values]]
+  }
+}

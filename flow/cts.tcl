@@ -1,0 +1,231 @@
+source flow/corners.tcl
+read_db $build/3_1_scan_stitch.odb
+read_sdc constraints/rmt_func.sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 and above at about 19.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers, so their clock pins are taken off the net until the tree is built.
+set clock_net [[$block findBTerm clk] getNet]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $clock_net} {
+      error "[$inst getName] is not clocked from clk"
+    }
+    $pin disconnect
+    lappend srams $inst
+  }
+}
+
+# clock tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# true where a clock net reaches clk through buffers alone
+proc free_running {net} {
+  global clock_net
+  while {$net ne $clock_net} {
+    set source [driver $net]
+    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# leaf buffers of the free-running tree: those that drive register clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set registers 0
+  foreach iterm [$output getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  set input [[$inst findITerm A] getNet]
+  if {$registers && [free_running $input]} {
+    lappend leaves $inst
+  }
+}
+puts "free-running leaf buffers: [llength $leaves]"
+
+# Each SRAM gets a branch of its own, tapped four tree levels above its nearest registers: a BUFx12 beside the tree buffer at the tap and a BUFx8 at the SRAM. The SRAM's 25 fF clock pin and the long wire to it then load only the branch, and it is clocked ahead of the registers.
+set tap_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+proc clock_cell {master name location input} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set sram_feeds {}
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set cell $best
+  for {set level 0} {$level < 3} {incr level} {
+    set source [driver [[$cell findITerm A] getNet]]
+    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
+    set cell [$source getInst]
+  }
+  set tap [[$cell findITerm A] getNet]
+  set name [string map {/ _ . _ \\ {} \[ _ \] _} [$sram getName]]
+  set branch [clock_cell $tap_buffer clock_tap_$name [$cell getLocation] $tap]
+  set sram_box [$sram getBBox]
+  set side [expr {2 * $pin_x < [$sram_box xMin] + [$sram_box xMax] ? -1 : 1}]
+  set feed [clock_cell $sram_buffer clock_drive_$name [list [expr {$pin_x + $side * [um 3.0]}] $pin_y] $branch]
+  $pin connect $feed
+  dict set sram_feeds $sram $branch
+  puts [format "%s tapped at %s beside %s, nearest leaf %s at %.1f um" \
+    [$sram getName] [$tap getName] [$cell getName] [$best getName] [dbu $best_distance]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# mean late arrival of the registers behind each clock gate, and of the free-running ones
+proc gate_arrivals {} {
+  global block clock_net
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set group free
+    while {$net ne $clock_net} {
+      set source [driver $net]
+      if {$source eq "NULL"} {
+        set group ""
+        break
+      }
+      set cell [$source getInst]
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        set group [$cell getName]
+        break
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+    if {$group ne ""} {
+      dict lappend arrivals $group [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  return [dict map {group values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# The tree builder clocks the gated banks up to 55 ps ahead of the free-running registers, which costs hold buffers on every path and scan step between them. Each gate that is early by more than 10 ps gets a buffer ahead of its clock pin, one at a time, until it is in line. The SRAM branches are brought to 35 ps ahead of the registers the same way.
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+for {set round 0} {$round < 6} {incr round} {
+  report_worst_slack -max
+  set means [gate_arrivals]
+  set free [dict get $means free]
+  set added 0
+  dict for {group mean} $means {
+    if {$group eq "free" || $mean > $free - 10.0} continue
+    set gate [$block findInst $group]
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    $clock_pin disconnect
+    set name clock_delay_${round}_[string map {/ _ . _ \\ {} \[ _ \] _} $group]
+    $clock_pin connect [clock_cell $delay_buffer $name [$gate getLocation] $feed]
+    puts [format "round %d: %s at %.1f ps against %.1f, one buffer added" $round $group $mean $free]
+    incr added
+  }
+  set target [expr {$free - 35.0}]
+  dict for {sram branch} $sram_feeds {
+    set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+    if {$arrival > $target - 10.0} continue
+    set drive [[driver [[$sram findITerm clk] getNet]] getInst]
+    set input [$drive findITerm A]
+    $input disconnect
+    set name clock_delay_${round}_[string map {/ _ . _ \\ {} \[ _ \] _} [$sram getName]]
+    $input connect [clock_cell $delay_buffer $name [$drive getLocation] $branch]
+    dict set sram_feeds $sram [$input getNet]
+    puts [format "round %d: %s at %.1f ps against %.1f, one buffer added" $round [$sram getName] $arrival $target]
+    incr added
+  }
+  if {$added == 0} break
+  estimate_parasitics -placement
+}
+
+foreach sram $srams {
+  puts [format "%s clock arrival %.1f ps" [$sram getName] [get_property [get_pins [$sram getName]/clk] arrival_max_rise]]
+}
+detailed_placement
+
+# Port budgets count from the registers' mean clock arrival, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/rmt_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "after the tree"
+report_clock_arrivals core_clk
+report_clock_arrivals apb_clk
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# The scan enable is left free while repairing, so that the shift paths get their hold repair too.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -setup_margin 0
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts "after repair"
+report_clock_arrivals core_clk
+report_clock_arrivals apb_clk
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/4_cts.odb
