@@ -380,7 +380,13 @@ domain's flops, balanced to within one flop of each other, and chain 16 holds
 the ``pclk`` domain, so that no chain crosses clocks. Both clocks shift at
 100 MHz. The chains are stitched in the flow after global placement, in
 placement order, and ``scan_out`` is tied low in the RTL. The scan pins are on
-the east edge.
+the east edge. Each chain runs through equal bands of the core, west along a
+band's lower half and back east along its upper half. A synchronizer's first
+stage is always followed directly by its second, so no chain ends on a first
+stage. ``SDFHx1`` has only an inverted output, so each chain ends in an
+inverter or a buffer as its length requires, and every ``scan_out`` repeats
+its ``scan_in`` unchanged, delayed by the chain length. In run S1 the chains
+held 8,978 scan cells: twelve of 556, four of 555 and chain 16 of 86.
 
 Clock gates (``rmt_clock_gate`` around ``ICGx1_ASAP7_75t_R``) cover each
 slice's data stage banks (E1 payload, E3 words, E4 payload, write data) and the
@@ -558,6 +564,19 @@ That early arrival covers the SRAM's 50 ps input hold from the E1 and write data
 registers without buffer chains, and it adds to the E3 budget what it takes
 from the address path, which has ample slack. Port registers are clocked near
 the tree's mean arrival. The ``pclk`` tree is small and sits at the west end.
+
+The SRAM clock pins are taken off the net before the tree is built, since a
+25 fF pin hung directly on a tree net made whole branches 55 to 200 ps late.
+Each SRAM then gets a branch of its own, a buffer at the tree four levels above
+its nearest registers and a second one at the SRAM, which clocks it about
+35 ps ahead of the registers. Clock gates are delayed into balance until each
+is within 10 ps of the free-running registers. Clock wires are estimated with
+M5's resistance.
+
+Measured on the layout of run S1 at SS, the ``core_clk`` tree has a mean
+insertion delay of 358 ps and a skew of 94 ps after the tree is built, and
+sign-off read 338 ps and 98.8 ps after routing. The skew at FF is 71 ps. The
+``apb_clk`` skew is 3 ps.
 
 Protocol models
 ---------------

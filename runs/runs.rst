@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the SS corner in the
-``func`` mode, in ps. Placement figures use ideal clocks and estimated
+One row for each run that decided something. Setup timing is at the SS corner
+in the ``func`` mode, hold at the worst corner, in ps. Placement figures use
+ideal clocks and estimated parasitics; routed figures use extracted
 parasitics. A dash means that the stage was not reached.
 
 .. list-table::
@@ -38,6 +39,26 @@ parasitics. A dash means that the stage was not reached.
      - -
      - 20,188 (die 218.2 x 145.5 um)
      - First placement, second run
+   * - S1
+     - affd8b6 (RTL), 318f4eb (stages)
+     - GDS and complete sign-off
+     - -36.5
+     - -1,614
+     - +1.0
+     - 0
+     - 0
+     - 9,667 cells and 11,236 SRAMs (die 218.2 x 145.5 um)
+     - First routed layout and sign-off run
+   * - C1
+     - as S1, repair margins of 318f4eb
+     - detailed route, extraction
+     - -9.9
+     - -68
+     - +1.6
+     - 0
+     - not run
+     - 
+     - First routed layout and sign-off run
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).
