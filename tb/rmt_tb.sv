@@ -1094,7 +1094,7 @@ module rmt_tb;
       fail($sformatf("%s: access to %03h completed without slverr", what, addr));
   endtask
 
-  // test helpers
+  // common test tasks
   task automatic wait_edges(int count);
     repeat (count) @(edge_done);
   endtask
