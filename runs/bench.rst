@@ -76,5 +76,5 @@ after the pin falls, so the bench allows that cycle.
 Run V1: ``signoff run signoff/rmt.toml --only coverage -j 3`` on commit
 b8c3790 passed with 99.8% of lines and 99.7% of branches (314 s). Coverage is part
 of CI since commit 318f4eb. A clean clone of that commit ran ``.ci/run`` with
-an empty ``HOME`` in 20.3 minutes, with every step passing (lock not compared
-outside the project's own folder layout).
+an empty ``HOME`` in 20.3 minutes, with every step passing; the lock check had nothing to compare at that
+clone's location.
