@@ -59,6 +59,16 @@ parasitics. A dash means that the stage was not reached.
      - not run
      - 
      - First routed layout and sign-off run
+   * - S2
+     - 7b2e547 (RTL), 318f4eb (stages)
+     - global route (stopped at detailed route)
+     - -1.4
+     - -1
+     - +14.5
+     - 0
+     - -
+     - 
+     - First routed layout and sign-off run
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).

@@ -126,3 +126,15 @@ run with nothing left to fix in the layout.
 
 Not run or not judged here: the fast-corner figures of run C1, and gate-level
 simulation of the masked valid outputs.
+
+Run S2
+------
+
+Run S2 started ``make signoff`` on the RTL of commit 7b2e547 (valid outputs
+masked) with the stages of commit 318f4eb. It reached global routing with no
+overflow (M2 at 51% of its resources). Repair there, aiming at 40 ps of setup
+margin, ended at -1.4 ps of setup slack (TNS -1.4 ps) and +14.5 ps of hold
+slack at the estimate, after the tree had ended at +0.2 ps. The run was ended
+during detailed routing, so it gave no sign-off figures. The scoreboard paths
+stay the limit, so the next step is a shallower path there or a repair stage
+on the routed database.
