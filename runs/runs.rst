@@ -63,7 +63,7 @@ parasitics. A dash means that the stage was not reached.
      - 7b2e547 (RTL), 318f4eb (stages)
      - global route (stopped at detailed route)
      - -1.4
-     - -1
+     - -1.4
      - +14.5
      - 0
      - -

@@ -71,8 +71,9 @@ package) for the protocol models.
 
 ## Open items
 
-- Setup at SS misses by 9.9 ps on scoreboard paths with the current margins,
-  and port skew and clock-pin slew exceed their bounds (run S1); the clock
+- Setup at SS misses by 9.9 ps on scoreboard paths with the current margins
+  (run C1; run S2 on the current RTL reached -1.4 ps at global route and was
+  ended before detailed routing), and port skew and clock-pin slew exceed their bounds (run S1); the clock
   tree needs a slew target and smaller gated clusters.
 - Gate-level simulation from an all-ones start failed in run S1; the valid
   outputs are masked with the synchronised reset since commit 7b2e547, not yet
