@@ -1054,6 +1054,16 @@ module rmt_tb;
     apb_busy = 0;
   endtask
 
+  // a fill applied after the final write makes its cluster a sharer of the new
+  // owner, so the next reassignment must give that cluster a pass
+  task automatic confirm_late_joiner(input bit [29:0] page, input bit [9:0] key, input int joiner, input int join_edge);
+    page_history_t history;
+    reassign(page, 10'(key + 10'h040));
+    history = history_of(page);
+    if (history.list[history.list.size() - 1].pass_count[joiner] == 0)
+      fail($sformatf("fill at %0d near the final write was neither joined nor applied to the new owner", join_edge));
+  endtask
+
   task automatic read_reg(input bit [11:0] addr, output bit [31:0] data);
     bit error;
     bit done;
@@ -1661,7 +1671,6 @@ module rmt_tb;
     int k;
     bit late_join;
     reassign_t x;
-    page_history_t history;
 
     for (int k = 0; k < 24; k++)
       pages.push_back(make_page(k % 4, 40 + k, 16'h0400 + k));
@@ -1813,18 +1822,11 @@ module rmt_tb;
       gen_mode = 0;
       wait_quiet();
 
-      // a fill given no later pass was applied after the write, so its
-      // cluster is a sharer of the new owner and the next reassignment flushes it
       late_join = x.pass_last_start[joiner] <= x.join_edge[joiner];
       $display("final write sweep %0d: fill at %0d, response at %0d, %s", k, x.join_edge[joiner], x.responded,
                late_join ? "applied after the write" : "joined with a later pass");
-      if (late_join) begin
-        reassign(page, 10'(key + 10'h040));
-        history = history_of(page);
-        if (history.list[history.list.size() - 1].pass_count[joiner] == 0)
-          fail($sformatf("fill at %0d near the final write was neither joined nor applied to the new owner",
-                         x.join_edge[joiner]));
-      end
+      if (late_join)
+        confirm_late_joiner(page, key, joiner, x.join_edge[joiner]);
     end
 
     // the same boundary on every slice
@@ -1851,13 +1853,8 @@ module rmt_tb;
       gen_mode = 0;
       wait_quiet();
       late_join = x.pass_last_start[joiner] <= x.join_edge[joiner];
-      if (late_join) begin
-        reassign(page, 10'(key + 10'h040));
-        history = history_of(page);
-        if (history.list[history.list.size() - 1].pass_count[joiner] == 0)
-          fail($sformatf("fill at %0d near the final write was neither joined nor applied to the new owner",
-                         x.join_edge[joiner]));
-      end
+      if (late_join)
+        confirm_late_joiner(page, key, joiner, x.join_edge[joiner]);
     end
 
     // the walker answers a miss held across the command with the new owner
