@@ -62,3 +62,8 @@ min = 4.0
 [[goal]]
 figure = "bench_max_verdict_cycles"
 max = 8
+
+# outline frozen at RTL freeze: 217.188 x 144.720 um, aspect 1.5:1, 52% utilization after 1.5 um halos
+[[goal]]
+figure = "die_area_um2"
+max = 31431.5
