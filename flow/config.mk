@@ -18,8 +18,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
-# Slices and ports stay separate modules so that their copies of a register are not merged across the die.
+# Slices, the scoreboard and the other large units stay separate modules, so that their copies of a register are not merged across the die. Modules under the platform's keep size (ports, encoders, clock gates, synchronizers) are flattened, and keep their register names.
 export SYNTH_HIERARCHICAL = 1
+
+# ECC encoders and decoders are mapped before the main abc pass, see ecc_map.tcl.
+export SYNTH_CANONICALIZE_TCL = $(project_dir)/flow/ecc_map.tcl
 
 # The platform overwrites DONT_USE_CELLS, so flow.mk passes this list on make's command line.
 # DFFHQx4 has no scan twin, so registers are mapped to DFFHQN.

@@ -26,7 +26,7 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/1_synth.sha: flow-hash-always
-	$(call update_hash,$(RTL_FILES) flow/config.mk constraints/rmt_func.sdc)
+	$(call update_hash,$(RTL_FILES) flow/config.mk flow/ecc_map.tcl flow/ecc_map.abc constraints/rmt_func.sdc)
 
 # The platform overwrites DONT_USE_CELLS, so the list from config.mk is handed over on the command line and expanded there.
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sha
