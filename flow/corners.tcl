@@ -47,6 +47,101 @@ proc report_clock_arrivals {clock} {
   }
 }
 
+# late arrival at register clock pins by unit and by band (the quads above the SRAMs' lower edge, the south band below), at each corner
+proc report_clock_groups {clock} {
+  set block [ord::get_db_block]
+  set quad_edge ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set y [[$inst getBBox] yMin]
+      if {$quad_edge eq "" || $y < $quad_edge} {
+        set quad_edge $y
+      }
+    }
+  }
+  set groups {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set name [get_full_name $pin]
+    if {![regexp {^(g_slice\[[0-9]+\]\.u_slice|u_[a-z_]+)} $name -> unit]} {
+      set unit top
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set band [expr {[lindex [$inst getLocation] 1] >= $quad_edge ? "quad" : "south"}]
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner source] && $source eq $clock} {
+        set arrival [expr {[$path arrival] * 1e12}]
+        dict lappend groups "$corner unit $unit" $arrival
+        dict lappend groups "$corner band $band" $arrival
+        dict lappend groups "$corner unit-band $unit/$band" $arrival
+      }
+    }
+    $paths finish
+  }
+  foreach key [lsort [dict keys $groups]] {
+    set values [lsort -real [dict get $groups $key]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "clock %s %s: min %.1f mean %.1f max %.1f ps, spread %.1f ps, %d registers" \
+      $clock $key [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] [llength $values]]
+  }
+}
+
+# The tree builder's balancing loads (clkload*) have no output net.
+proc drives {inst} {
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL"}]
+}
+
+proc register_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# register clock pins on a clock net that also drives a buffer of the tree
+proc branch_registers {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[register_clock $iterm]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [drives [$iterm getInst]]} {
+      incr buffers
+    }
+  }
+  return [expr {$buffers ? $registers : {}}]
+}
+
+# Fails on a register clocked from a net that also drives a clock buffer, and on a register clock pin whose slew at the slow corner exceeds the target.
+proc check_clock_leaves {target} {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    set registers [branch_registers $net]
+    if {[llength $registers]} {
+      puts "clock leaves: [llength $registers] registers on branch net [$net getName]"
+      incr misses [llength $registers]
+    }
+  }
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $target} {
+      puts [format "clock leaves: %s at %.1f ps" [get_full_name $pin] $slew]
+      incr misses
+    }
+  }
+  puts [format "clock leaves: worst register clock-pin slew %.1f ps at the slow corner, %d misses" $worst $misses]
+  if {$misses} {
+    error "clock leaves: $misses misses"
+  }
+}
+
 # A routed stage with the parasitics that flow/extract.tcl wrote for it in a session of its own (extraction drops the router's patches from the database in memory).
 proc read_routed {stage} {
   global build platform_dir

@@ -50,6 +50,82 @@ proc free_running {net} {
   return 1
 }
 
+# clock nets below a net, through buffers, that drive registers and no further buffer
+proc leaf_nets_below {net} {
+  set leaves {}
+  set buffers 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[register_clock $iterm]} {
+      incr registers
+    } elseif {[string match BUF* [[$inst getMaster] getName]] && [drives $inst]} {
+      incr buffers
+      lappend leaves {*}[leaf_nets_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  if {$buffers == 0 && $registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# The tree builder can hang a register on a branch net among buffers, where its pin sees the whole branch's wire (run S4: 88 ps at SS after routing, 117 ps estimated at the tree). Each such register moves to the nearest leaf net below that branch.
+set moved_registers 0
+foreach net [$block getNets] {
+  set registers [branch_registers $net]
+  if {[llength $registers] == 0} continue
+  set leaves [leaf_nets_below $net]
+  if {[llength $leaves] == 0} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [[[driver $leaf] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "register %s moved from branch %s to leaf %s, %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] [$best getName] [dbu $best_distance]]
+    incr moved_registers
+  }
+}
+puts "registers moved off branch nets: $moved_registers"
+
+# The tree builder leaves some leaf buffers of gated branches 20 to 80 um from their registers (run S4: a leaf of slice 0's read-modify-write bank stood 23 um west of its registers in the channel, 30 ps estimated and 62.5 ps routed at SS). A leaf buffer more than 10 um from the centre of its registers moves to that centre.
+set centred 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set source [driver $net]
+  if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} continue
+  set items {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $source} continue
+    if {[register_clock $iterm]} {
+      lappend items [list $iterm {*}[[$iterm getInst] getLocation]]
+    } elseif {[drives [$iterm getInst]] || ![string match clkload* [[$iterm getInst] getName]]} {
+      incr other
+    }
+  }
+  if {$other || [llength $items] == 0} continue
+  set buffer [$source getInst]
+  lassign [$buffer getLocation] x y
+  lassign [centre_of $items] centre_x centre_y
+  set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+  if {$distance <= [um 10.0]} continue
+  $buffer setLocation $centre_x $centre_y
+  puts [format "leaf %s moved %.1f um to the centre of its %d registers" [$buffer getName] [dbu $distance] [llength $items]]
+  incr centred
+}
+puts "leaf buffers centred: $centred"
+
 # leaf buffers of the free-running tree: those that drive register clock pins
 set leaves {}
 foreach inst [$block getInsts] {
@@ -302,6 +378,7 @@ global_connect
 estimate_parasitics -placement
 puts "after repair"
 report_clock_arrivals core_clk
+report_clock_groups core_clk
 report_clock_arrivals apb_clk
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
@@ -313,5 +390,6 @@ report_tns -max
 report_tns -min
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_clock_leaves 55.0
 
 write_db $build/4_cts.odb

@@ -28,6 +28,7 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 report_clock_arrivals core_clk
+report_clock_groups core_clk
 report_clock_arrivals apb_clk
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1

@@ -190,7 +190,7 @@ foreach net [$block getNets] {
   }
 }
 
-# A routed pin far from any change can be left without an access point once the router runs again, and the router then stops with DRT-1231 (run S4: a scan enable pin in the scoreboard). flow/split.sh runs this stage again with each such pin named, and its net is routed again too.
+# The router's incremental pass picks up untouched nets through their existing wires, window by window, and stops with DRT-1231 where a window holds part of such a net's pin but none of its access points (run S4: the 1 um scan-enable pin of a scoreboard register, far from any change). The fault is the router's, so flow/split.sh runs this stage again with each such pin named, and its net is routed again too.
 if {[info exists ::env(SPLIT_REROUTE_PINS)]} {
   foreach name [regexp -all -inline {\S+} $::env(SPLIT_REROUTE_PINS)] {
     set cut [string last / $name]
