@@ -502,6 +502,242 @@ with their pins above them. On the west edge the command and walker pins are
 placed towards the south, next to the engine and walker interface, and the APB
 pins towards the north, where their 2.5 ns budget allows the longer route.
 
+Size by unit
+------------
+
+Run S6 is the synthesis of commit 64cb867 in a clean flow run, with the flow's
+own settings. Its RTL is the frozen RTL of commit 4fdcd12. It gave 58,429
+standard cells and the 16 SRAMs. Run S4 synthesized commit 0430350 to 58,363
+cells. Of the 66 cells between them, 73 more lie in ``rmt_regs`` and 7 fewer in
+slice 0. The source of ``rmt_regs`` is the same in both commits, and the
+difference comes from the mapping rather than from the function.
+
+The flow synthesizes hierarchically. It keeps a module whose estimated size is
+above the platform's threshold (``SYNTH_MINIMUM_KEEP_SIZE``, 1,000 NAND2
+equivalents) and flattens the others into their parents: ``rmt_port``,
+``rmt_fabric_if``, ``rmt_apb`` and ``rmt_reset_sync`` into ``rmt``,
+``rmt_ecc_encode`` and six clock gates into each ``rmt_slice``, the command
+clock gate into ``rmt_engine``, and each ``rmt_sync`` into the module that uses
+it. Flip-flops keep their RTL names, and the registers of a flattened unit are
+counted by those names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 12 12 16
+
+   * - Unit
+     - Cells
+     - Registers
+     - Logic
+     - Buffers and inverters
+     - Area (um2)
+     - Estimate from function
+   * - top level: four check ports, fabric interface, APB completer, reset
+       synchronizers
+     - 4,185
+     - 913
+     - 2,117
+     - 1,155
+     - 535.7
+     - 2,480
+   * - crossbar (``rmt_xbar``)
+     - 1,342
+     - 8
+     - 1,103
+     - 231
+     - 148.3
+     - 710
+   * - slice 0 with its ECC
+     - 6,708
+     - 1,201
+     - 4,536
+     - 971
+     - 967.8
+     - 5,170
+   * - slice 1 with its ECC
+     - 6,623
+     - 1,201
+     - 4,434
+     - 988
+     - 960.9
+     - 5,170
+   * - slice 2 with its ECC
+     - 6,623
+     - 1,201
+     - 4,434
+     - 988
+     - 960.9
+     - 5,170
+   * - slice 3 with its ECC
+     - 6,621
+     - 1,201
+     - 4,433
+     - 987
+     - 960.8
+     - 5,170
+   * - scoreboard (``rmt_scoreboard``)
+     - 20,376
+     - 2,224
+     - 14,424
+     - 3,728
+     - 2,608.7
+     - 15,600
+   * - engine (``rmt_engine``)
+     - 1,192
+     - 147
+     - 690
+     - 355
+     - 139.4
+     - 800
+   * - walker interface (``rmt_walker_if``)
+     - 1,386
+     - 219
+     - 928
+     - 239
+     - 179.8
+     - 810
+   * - registers (``rmt_regs``)
+     - 3,373
+     - 662
+     - 2,274
+     - 437
+     - 460.9
+     - 2,630
+   * - block
+     - 58,429
+     - 8,977
+     - 39,373
+     - 10,079
+     - 7,923.3
+     - 43,710
+
+Registers are flip-flops, all of them ``DFFHQNx1`` in this netlist. Logic
+includes the 25 clock gates and the tie cells. Of the buffers and inverters,
+5,386 are buffers that the mapper adds for fanout and 4,693 are inverters. Area
+is the standard-cell area of the netlist without the SRAMs, which take
+11,007.5 um2. A slice's row includes its four ``rmt_ecc_decode`` (1,244 cells,
+169.0 um2 in all) and its flattened encoder.
+
+The top level is divided among its units by a second synthesis of the same
+commit with the same settings, in which the flattened units and the encoders are
+kept as modules (``SYNTH_KEEP_MODULES``). The modules kept in both synthesize to
+the same counts. The top-level units come to 4,233 cells against 4,185 in
+run S6, and the four slices with their encoders to 407 cells fewer than in
+run S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 12 12 16
+
+   * - Unit
+     - Cells
+     - Registers
+     - Logic
+     - Buffers and inverters
+     - Area (um2)
+     - Estimate from function
+   * - check ports (``rmt_port``, 4)
+     - 3,084
+     - 644
+     - 1,640
+     - 800
+     - 397.8
+     - 1,680
+   * - fabric interface (``rmt_fabric_if``)
+     - 755
+     - 181
+     - 321
+     - 253
+     - 100.1
+     - 550
+   * - APB completer (``rmt_apb``)
+     - 360
+     - 82
+     - 134
+     - 144
+     - 47.0
+     - 240
+   * - reset synchronizers (``rmt_reset_sync``, 3)
+     - 15
+     - 6
+     - 6
+     - 3
+     - 2.5
+     - 10
+   * - buffers left in ``rmt``
+     - 19
+     - 0
+     - 2
+     - 17
+     - 1.4
+     - 
+   * - top level
+     - 4,233
+     - 913
+     - 2,103
+     - 1,217
+     - 548.7
+     - 2,480
+
+A slice holds 1,201 flip-flops: 344 in its eight MSHR entries, 264 in the
+corrected words and error flags of E3, 209 in the check payload from E1 to E4,
+168 in the held fill and the read-modify-write, 90 in the write path and 126 in
+the block copy, the engine results, status and control. The scoreboard holds
+2,224: 44 in each entry (page 30, tag 8, port 2 and four state bits), 176 in the
+four commit vectors and 112 in the offers, counters and status.
+
+Each ECC decoder maps to 311 cells, 189 of them XOR or XNOR gates. Counted as
+separate trees it would need about 390 gates (eight syndrome trees of 21 gates,
+88 to match the syndrome against the 56 columns, 56 correcting gates, a parity
+tree of 63 and the flags), and the mapper shares terms between the trees. The
+encoder maps to 176 cells when it is kept as a module, 120 of them XOR or XNOR
+gates against 160 for eight separate trees.
+
+The estimate from function counts the flip-flops of the RTL and the gates that
+its function needs: one gate for every two inputs of a multiplexer (the hold
+path of a register with a load enable counts as an input), one for a synchronous
+reset, 1.25 per bit of an equality compare, one per input of an XOR tree and two
+to three per bit of an adder. Buffers and inverters are left out, and the
+estimate compares with the sum of registers and logic. A scoreboard entry is
+estimated at 285 gates besides its flip-flops: 120 for the field multiplexer
+with four writers over 40 bits, 48 for the four tag compares with their port and
+state terms, 38 for the page compare and about 80 for the decodes, the state and
+the lowest-match terms.
+
+The scoreboard (+7%), the engine (+5%) and the registers (+12%) come close to
+their estimates. The crossbar (+56%), the walker interface (+42%), the check
+ports (+36%) and the slice control without its decoders (+23% to +26%) exceed
+them. Their logic is mostly selection and load enables (the forward and return
+crossbars, the miss select and the fill head, the skid buffers and the sources
+of the read-modify-write), which the flow maps for delay at the 889 ps period.
+The crossbar, for example, builds its 288 multiplexed bits from 1,103 logic
+cells, about 3.8 per bit against 2 in the estimate. The ECC decoders come in 24%
+under their estimate. Over the block, registers and logic exceed the estimate by
+11%.
+
+The specification gives about 48,000 cells for the whole block beside a planned
+scoreboard of 32 entries, and they do not divide the figure among units. A
+synthesis of the same commit at ``SB_DEPTH`` 32 gave 52,980 cells, 4,720 of them
+synthesis buffers, which leaves 48,260 and agrees with the estimate. The frozen
+block exceeds the estimate for two reasons:
+
+- The scoreboard has 44 entries, the least that gives full rate (see
+  Scoreboard). An entry costs about 400 cells without synthesis buffers and 444
+  with them, and the synthesized block has 5,449 cells more at 44 entries than
+  at 32. The scoreboard is 35% of the block's cells.
+- The synthesized count includes the mapper's 5,386 buffers, 2,289 of them in
+  the scoreboard, where each allocation field, commit tag and the block page
+  reach all 44 entries. The floorplan removes them before it sizes the outline
+  (``remove_buffers``), and placement buffers the design for its own wires.
+
+The planned size of the block at ``SB_DEPTH`` 44 is therefore corrected to about
+58,400 standard cells after synthesis and 53,100 once the synthesis buffers are
+removed. With every register counted as its scan flip-flop these take 8,168 um2,
+52.06% of the frozen core after halos at the floorplan of the same clean run.
+Placement, the clock tree, repair and scan bring the block to about 68,200 cells
+and 9,570 um2 (run S5). The estimate of about 48,000 cells holds for a
+scoreboard of 32 entries, which cannot give full rate.
+
 Power grid and M7 reservation
 -----------------------------
 
