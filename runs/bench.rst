@@ -48,13 +48,14 @@ it:
        queue can stall. Left as survivors.
    * - 94
      - an uncorrectable way taken as empty when a victim is chosen
-     - The interface now fixes the victim order, and the bench installs pages
-       into sets of every slice that hold an uncorrectable word (stored state
-       00) in way 0, 1 or 2 beside invalid ways, and requires the word to
-       stay. The mutant still survives: run alone against these cases, it
-       gave the same results at the ports. If the drawn bit is way 3's, an
-       uncorrectable way 3 and an invalid way 3 come last in the same order,
-       which would make it equivalent; this was not confirmed.
+     - The drawn fault is way 3's bit in slice 1, so only an uncorrectable
+       way 3 whose state reads invalid counts as empty. The victim changes
+       only in a set with no invalid way and another uncorrectable way below
+       way 3, and no earlier case built such a set. The ``ecc`` test now fills
+       a set of every slice with clean pages in ways 0 and 2, a double error
+       in way 1 and a double error that inverts bit 54 in way 3. The next
+       install must take way 1, after which ``ECC_LAST`` must name way 3, and
+       the install after that must take way 3. Caught in M5.
    * - 99
      - a join in the decision cycle no longer cancels the final write
      - Equivalent in this design: walker joins stop once the final write is
@@ -106,3 +107,38 @@ b8c3790 passed with 99.8% of lines and 99.7% of branches (314 s). Coverage is pa
 of CI since commit 318f4eb. A clean clone of that commit ran ``.ci/run`` with
 an empty ``HOME`` in 20.3 minutes, with every step passing; the lock check had nothing to compare at that
 clone's location.
+
+Run M5: ``signoff run signoff/rmt.toml --only mutants -j 3`` on commit 64cb867
+with the case of two uncorrectable ways added to the ``ecc`` test. Mutant 94
+failed that run at the check after the first install:
+
+::
+
+   BENCH FAIL: edge 27302, 24298.837 ns: two uncorrectable words in slice 1:
+   ECC_LAST 0031b757 after the install, expected way 3 of set 221 to be left
+
+``ECC_LAST`` names way 1 there, because the mutant wrote the page over the
+word in way 3. The same failure was seen beforehand in a scratch copy of the
+RTL with the fault forced in slice 1 way 3 alone. With line 505 stuck for
+every way of every slice, the ``ecc`` run failed 40 checks. On the unchanged
+RTL all ten bench runs of ``make bench`` passed, the ``ecc`` run in 0.75 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - M4
+     - M5
+   * - Caught over all modules
+     - 28 of 30
+     - 28 of 30
+   * - Caught in control logic
+     - 18 of 20
+     - 19 of 20
+   * - Survivors
+     - 13, 25, 94, 99
+     - 13, 25, 99
+
+M5 took 1236 s. Coverage and the sign-off bench check were not run again
+with the new case.

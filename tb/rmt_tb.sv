@@ -2268,6 +2268,72 @@ module rmt_tb;
     replace_in_full_set(last, faulty, filled, name);
   endtask
 
+  // a full set with uncorrectable words in ways 1 and 3, the upper one with
+  // bit 54 inverted so that its state reads invalid; an install takes way 1
+  // first, and ECC_LAST then names way 3 as the uncorrectable way left
+  task automatic two_faulty_case(int slice, int set);
+    bit [29:0] clean[$];
+    bit [29:0] lower;
+    bit [29:0] upper;
+    bit [29:0] page;
+    bit [29:0] last;
+    bit [31:0] data;
+    string name;
+    int tag;
+    tag = 16'h0D00 + (set - 220) * 8;
+    for (int k = 0; k < 2; k++)
+      clean.push_back(make_page(slice, set, tag + k));
+    lower = make_page(slice, set, tag + 2);
+    upper = make_page(slice, set, tag + 3);
+    page = make_page(slice, set, tag + 4);
+    last = make_page(slice, set, tag + 5);
+    name = $sformatf("two uncorrectable words in slice %0d", slice);
+
+    // ways 0 to 3 by the victim order
+    install(clean[0:0]);
+    inject_fill(slice, lower, (64'd1 << 5) | (64'd1 << 9), 2, name);
+    install(clean[1:1]);
+    inject_fill(slice, upper, (64'd1 << 54) | (64'd1 << (56 + slice)), 2, name);
+
+    clear_counters();
+    check_on(1, clean[1], owner_of(clean[1]));
+    wait_quiet();
+    expect_code(clean[1], CODE_ALLOW, 0, {name, ": clean page in way 2"});
+    expect_reg(REG_CNT_UNCORRECTABLE, 2, '1, {name, ": both words flagged by one read"});
+    read_reg(REG_ECC_LAST, data);
+    if (data[13:0] != {8'(set), 2'd1, 2'(slice), 2'b11})
+      fail($sformatf("%s: ECC_LAST %08h before the install, expected way 1 of set %0d", name, data, set));
+
+    // the lower uncorrectable way is the victim
+    check_on(2, page, owner_of(page));
+    wait_quiet();
+    wait_edges(FILL_WINDOW);
+    clear_counters();
+    check_on(3, page, owner_of(page));
+    wait_quiet();
+    expect_code(page, CODE_ALLOW, 0, {name, ": page installed in the full set"});
+    expect_reg(REG_CNT_UNCORRECTABLE, 1, '1, {name, ": one word left after the install"});
+    read_reg(REG_ECC_LAST, data);
+    if (data[13:0] != {8'(set), 2'd3, 2'(slice), 2'b11})
+      fail($sformatf("%s: ECC_LAST %08h after the install, expected way 3 of set %0d to be left", name, data, set));
+
+    // the next install takes way 3
+    check_on(0, last, owner_of(last));
+    wait_quiet();
+    wait_edges(FILL_WINDOW);
+    clear_counters();
+    foreach (clean[i])
+      check_on(i, clean[i], owner_of(clean[i]));
+    check_on(2, page, owner_of(page));
+    check_on(3, last, owner_of(last));
+    wait_quiet();
+    foreach (clean[i])
+      expect_code(clean[i], CODE_ALLOW, 0, {name, ": clean page kept"});
+    expect_code(page, CODE_ALLOW, 0, {name, ": first page kept"});
+    expect_code(last, CODE_ALLOW, 0, {name, ": second page installed"});
+    expect_reg(REG_CNT_UNCORRECTABLE, 0, '1, {name, ": both words replaced"});
+  endtask
+
   task automatic test_ecc();
     bit [29:0] page;
     int singles[5];
@@ -2347,6 +2413,10 @@ module rmt_tb;
       state_case((way + 3) % 4, 210 + way, way, 2'b11);
       state_case((way + 3) % 4, 214 + way, way, 2'b10);
     end
+
+    // two uncorrectable ways in a full set
+    for (int k = 0; k < 4; k++)
+      two_faulty_case(k, 220 + k);
 
     // the engine's final write takes an injection
     page = make_page(2, 180, 16'h07F0);
