@@ -6,8 +6,14 @@ working concrete cases through it and recomputing its budgets. Each row below
 is a fault shown by a failing case, with the fix now in the specification and
 the test or run that covers it. Rows R1 to R14 come from the review of the
 first plan, S1 to S5 from a second review of the reassignment sequence as
-refined, and S6 from the message model of the protocol. Model runs are named by
-their ``make model`` configuration.
+refined, and S6 from the message model of the protocol. Bench tests are
+named by ``test=`` and model runs by their ``make model`` configuration. Each
+serious row names the runs that cover it on the frozen design. Its bench tests
+passed in run M4 on the frozen RTL of commit 4fdcd12 (run record Testbench and
+mutants). Its model runs are those of run Q1 of commit 64cb867, whose models
+have not changed since they were first checked (run record Protocol models).
+Every model run named below gave its expected result in Q1, except where the
+row says otherwise. Minor rows name the check alone.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +31,8 @@ their ``make model`` configuration.
      - serious
      - The entry loop is derived edge by edge in the specification. Full rate
        needs 44 entries, and ``SB_DEPTH`` is never set below that.
-     - ``test=workload``, goal ``bench_checks_per_cycle`` of at least 4.0
+     - ``test=workload`` in run M4 (commit 4fdcd12), goal
+       ``bench_checks_per_cycle`` of at least 4.0
    * - R2
      - The new owner is written at edge W. An old-key check that read the set
        at W-1 sees the old word and is allowed at W+1 if the block copy is
@@ -34,7 +41,8 @@ their ``make model`` configuration.
      - The slice clears its block copy at W+1, and the engine responds on the
        slice's report of that edge.
      - ``test=reassign`` (old-key checks reading in each cycle around the
-       write), ``pipeline``, ``pipeline-clear-with-write``
+       write) in run M4 (commit 4fdcd12), ``pipeline`` and
+       ``pipeline-clear-with-write`` in run Q1 (commit 64cb867)
    * - R3
      - A second command waits in a skid buffer on the command port while the
        first runs. Its page is not yet blocked, so an old-key write to that
@@ -43,7 +51,7 @@ their ``make model`` configuration.
      - The command port has no skid buffer, and ``cmd_ready`` is high only
        while the engine is idle.
      - ``test=reassign`` (back-to-back commands with old-key checks to the
-       second page)
+       second page) in run M4 (commit 4fdcd12)
    * - R4
      - The engine keeps the slice's one read-modify-write from its first read
        to its final write. A fill that adds cluster 7 to the page queues
@@ -56,9 +64,10 @@ their ``make model`` configuration.
        write is requested, so a fill that waits behind an engine access still
        joins. With these joins the engine holding one read-modify-write
        throughout loses no sharer, and the split is kept for fill latency.
-     - ``test=reassign`` (a sharer-adding fill during a reassignment),
-       ``messages``, ``join-at-slice`` (a fill that waits behind the final
-       read-modify-write and joins only at the slice)
+     - ``test=reassign`` (a sharer-adding fill during a reassignment)
+       in run M4 (commit 4fdcd12), ``messages`` and ``join-at-slice`` (a fill
+       that waits behind the final read-modify-write and joins only at the
+       slice) in run Q1 (commit 64cb867)
    * - R5
      - A granted check loses its SRAM slot to a fill read and slips a cycle.
        Its verdict meets the port's next verdict in the same cycle, and one is
@@ -66,8 +75,8 @@ their ``make model`` configuration.
      - serious
      - Each slice schedules its slots a cycle ahead and grants a check only
        into a free slot.
-     - every run (one verdict per accepted check), ``test=random`` seeds 1
-       and 2, ``test=fills``
+     - every bench test (one verdict per accepted check), ``test=random``
+       seeds 1 and 2 and ``test=fills``, all in run M4 (commit 4fdcd12)
    * - R6
      - A core reset during a reassignment clears the block, the marks and the
        table. The page refills from memory, and writes under either key are
@@ -77,7 +86,8 @@ their ``make model`` configuration.
        resume command. The security processor first sends again each
        reassignment left without a response.
      - ``test=core_reset`` (reset in the middle of a reassignment, repeated
-       command and resume), ``messages-reset``, ``messages-drain``
+       command and resume) in run M4 (commit 4fdcd12), ``messages-reset`` and
+       ``messages-drain`` in run Q1 (commit 64cb867)
    * - R7
      - An acknowledge pulse carries no identity. A pulse from work abandoned by
        a core reset, or from an earlier pass, completes a later pass while the
@@ -86,8 +96,10 @@ their ``make model`` configuration.
      - ``fab_ack`` is a level, high while the cluster holds nothing from this
        tracker. A cluster is done when it is high at least two edges after its
        last handshake.
-     - ``test=core_reset`` (slow cluster across a reset), ``test=reassign``
-       (second pass), ``acknowledge-pulse``, ``acknowledge-one-edge``
+     - ``test=core_reset`` (slow cluster across a reset) and
+       ``test=reassign`` (second pass) in run M4 (commit 4fdcd12),
+       ``acknowledge-pulse`` and ``acknowledge-one-edge`` in run Q1
+       (commit 64cb867)
    * - R8
      - The held APB data is cleared by its own domain's reset while the other
        side loads it. A read completes without error and returns zero, or a
@@ -96,9 +108,9 @@ their ``make model`` configuration.
      - serious
      - The held data has no reset. ``rst_n`` and ``presetn`` are each held low
        for at least 4 ``pclk`` periods, derived in the specification.
-     - ``test=apb_reset``, ``test=reset_random`` (each reset alone and both,
-       at minimum length, in each cycle of an APB transfer, from a random
-       start)
+     - ``test=apb_reset`` and ``test=reset_random`` (each reset alone and
+       both, at minimum length, in each cycle of an APB transfer, from a
+       random start) in run M4 (commit 4fdcd12)
    * - R9
      - A stage bank behind a clock gate keeps a random valid bit through
        reset and gives a verdict on a port that accepted nothing.
@@ -153,7 +165,8 @@ their ``make model`` configuration.
      - serious
      - Each pass sends the purge first and waits until all clusters are done,
        then sends line flushes 0 to 63 and waits again.
-     - ``test=reassign``, ``messages``, ``purge-after-flushes``
+     - ``test=reassign`` in run M4 (commit 4fdcd12), ``messages`` and
+       ``purge-after-flushes`` in run Q1 (commit 64cb867)
    * - S2
      - A cluster gains access to the page under the new owner during the
        reassignment. Its fill meets a stale MSHR entry and is dropped, and the
@@ -164,9 +177,10 @@ their ``make model`` configuration.
        present with the fill's key. Fills accepted from the final write's
        request on are applied after the write. A cluster gains access only
        once a fill with its bit has been accepted at the fill port.
-     - ``test=fills`` (stale entries), ``test=reassign`` (fills around the
-       final write), ``messages``, ``stale-fill-dropped``,
-       ``grant-without-fill``
+     - ``test=fills`` (stale entries) and ``test=reassign`` (fills around
+       the final write) in run M4 (commit 4fdcd12), ``messages``,
+       ``stale-fill-dropped`` and ``grant-without-fill`` in run Q1
+       (commit 64cb867)
    * - S3
      - A core reset clears the scoreboard while writes allowed before it are
        still on their way to DRAM. The repeated reassignment finds nothing to
@@ -176,7 +190,8 @@ their ``make model`` configuration.
        memory controllers confirm that every write allowed before the reset
        has committed. It then repeats the unanswered reassignments and sends
        resume.
-     - ``test=core_reset``, ``messages-reset``, ``no-commit-confirmation``
+     - ``test=core_reset`` in run M4 (commit 4fdcd12), ``messages-reset`` and
+       ``no-commit-confirmation`` in run Q1 (commit 64cb867)
    * - S4
      - A fill made under the old owner reaches the tracker after the new owner
        is written, or after the page was evicted, and installs the old key
@@ -189,8 +204,9 @@ their ``make model`` configuration.
        whole sharer set, and it answers every miss with exactly one fill. An
        old-key fill that meets the new owner is dropped and counted. Queued
        fills are covered by S6.
-     - ``test=fills``, ``messages``, ``walker-owner-late``,
-       ``walker-sharers-cleared``, ``grant-before-command``
+     - ``test=fills`` in run M4 (commit 4fdcd12), ``messages``,
+       ``walker-owner-late``, ``walker-sharers-cleared`` and
+       ``grant-before-command`` in run Q1 (commit 64cb867)
    * - S5
      - A fill reports a new sharer after the engine's wait has ended but
        before its final write lands. No rule covers it, so the cluster is
@@ -203,8 +219,9 @@ their ``make model`` configuration.
        write. The engine then serves the new clusters, waits and writes
        again. Fills accepted from the final write's request on are applied
        after the write as ordinary fills and carry the new owner's key.
-     - ``test=reassign`` (fills timed at each edge around the final write),
-       ``pipeline``, ``pipeline-join-at-slice``, ``join-at-slice``
+     - ``test=reassign`` (fills timed at each edge around the final write)
+       in run M4 (commit 4fdcd12), ``pipeline``, ``pipeline-join-at-slice``
+       and ``join-at-slice`` in run Q1 (commit 64cb867)
    * - S6
      - A fill of the page under the old owner, accepted before the command,
        still waits in the walker interface behind a fill for a busy slice when
@@ -217,5 +234,8 @@ their ``make model`` configuration.
        ``join_open`` is high, including fills accepted before the command. A
        joined fill carries its flag to the slice and is never written, even
        after the block copy has cleared, but it frees the page's MSHR entry.
-     - ``test=reassign`` (a fill queued behind a busy slice at the command),
-       ``messages``, ``queued-fill-not-joined``, ``joined-fill-written``
+     - ``test=reassign`` (a fill queued behind a busy slice at the command)
+       in run M4 (commit 4fdcd12), ``messages`` and ``joined-fill-written``
+       in run Q1 (commit 64cb867). In Q1 ``queued-fill-not-joined`` stopped
+       on the page released while the unflushed cluster holds it, not on the
+       expected old-key allow, so ``make model`` failed on it.

@@ -172,6 +172,139 @@ Results
 The whole set takes 9 minutes. State counts of the passing runs vary by a few percent from run to
 run, because rumur's symmetry reduction is heuristic and its threads race.
 
+Run Q1 after RTL freeze
+-----------------------
+
+Run Q1 repeated ``make model`` on a clean export of commit 64cb867. The models
+and their Makefile are those of the results above, unchanged since commit
+18fb69b. The run was pinned to three cores that other jobs also used, with
+``THREADS=3`` and ``TIMEOUT=3600`` on the command line, because the Makefile's
+five-minute limit is sized for 15 threads. The whole set took 45 minutes, and
+the longest run (``messages``) 844 s.
+
+Seventeen of the eighteen runs gave their expected result, and ``make model``
+failed on ``queued-fill-not-joined``:
+
+::
+
+   queued-fill-not-joined         10129407 states   68 s  UNEXPECTED
+   Assertion failed: queued-fill-not-joined.m:282.5-61: page released while a cluster holds it
+   make: *** [Makefile:25: model] Error 2
+
+The run stopped on "page released while a cluster holds it" and not on the
+expected "old key allowed after the reassignment was accepted". Its trace is
+the case of design review item S6 cut short. The fill that grants c0 is
+accepted before the command and still waits when the command is accepted,
+the pass serves c1 alone, and the final decision releases the page while c0
+holds it. The same configuration run again on one thread, whose search order
+is fixed, stopped on the same property with the same 33 rules after 5,570,536
+states. The first record of this configuration (old key allowed after
+4,019,578 states) was therefore not reproduced. The configuration shows the
+fault, but it does not pass ``make model`` until its expected property
+matches the one that the search reaches first.
+
+The passing runs gave exactly the state counts of the first record. A fault
+run stops at the first error found, so its count depends on the search order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States, first record
+     - States, run Q1
+     - Time in Q1 (s)
+     - Result in Q1
+   * - messages
+     - 44,782,016
+     - 44,782,016
+     - 844
+     - pass
+   * - messages-reset
+     - 22,466,814
+     - 22,466,814
+     - 290
+     - pass
+   * - messages-drain
+     - 43,875,906
+     - 43,875,906
+     - 690
+     - pass
+   * - pipeline
+     - 1,389,674
+     - 1,389,674
+     - 341
+     - pass
+   * - purge-after-flushes
+     - 1,598,346
+     - 2,573,296
+     - 18
+     - fails as expected
+   * - grant-without-fill
+     - 3,921
+     - 5,368
+     - 0
+     - fails as expected
+   * - stale-fill-dropped
+     - 15,157,051
+     - 13,970,003
+     - 95
+     - fails as expected
+   * - no-commit-confirmation
+     - 1,112,958
+     - 1,685,112
+     - 10
+     - fails as expected
+   * - walker-owner-late
+     - 359,992
+     - 2,637,424
+     - 17
+     - fails as expected
+   * - walker-sharers-cleared
+     - 20,376
+     - 2,925
+     - 0
+     - fails as expected
+   * - join-at-slice
+     - 2,040,125
+     - 6,364,965
+     - 40
+     - fails as expected
+   * - queued-fill-not-joined
+     - 4,019,578
+     - 10,129,407
+     - 68
+     - fails on another property
+   * - joined-fill-written
+     - 5,100,051
+     - 18,396,941
+     - 134
+     - fails as expected
+   * - grant-before-command
+     - 2,075
+     - 12,180
+     - 0
+     - fails as expected
+   * - acknowledge-one-edge
+     - 2,293,135
+     - 1,715,937
+     - 10
+     - fails as expected
+   * - acknowledge-pulse
+     - 1,840,757
+     - 700,843
+     - 3
+     - fails as expected
+   * - pipeline-clear-with-write
+     - 27,692
+     - 33,354
+     - 2
+     - fails as expected
+   * - pipeline-join-at-slice
+     - 7,411
+     - 63,279
+     - 4
+     - fails as expected
+
 Counterexamples
 ---------------
 
