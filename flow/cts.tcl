@@ -301,7 +301,7 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 
-# Registers on port paths must lie within 5% of the period of their mean clock arrival, at every corner, and the fabric interface under the north edge is clocked about 40 ps after that mean by the tree builder. A leaf buffer whose port registers arrive more than 15 ps late is fed one tree level higher, a round at a time.
+# Registers on port paths must lie within 5% of the period of their mean clock arrival, at every corner, and the fabric interface under the north edge is clocked about 40 ps after that mean by the tree builder. A leaf buffer whose port registers arrive more than 15 ps late is fed one tree level higher, a round at a time. Where such a leaf also clocks other registers, its port registers move instead to a copy of the leaf buffer fed one level higher, so that the others keep their arrival (run S7: E1 write-enable registers of slice 2 shared lifted leaves and were clocked 41 ps before the engine register that launches into them).
 set port_inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ni {clk pclk rst_n presetn scan_en test_mode}} {
@@ -335,10 +335,32 @@ for {set round 0} {$round < 3} {incr round} {
     set parent [driver [$input getNet]]
     if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
     set upper [[[$parent getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $upper
-    puts [format "port round %d: leaf %s with %d port registers %.1f ps after their mean of %.1f, fed from %s" \
-      $round $name [llength $values] $late $mean [$upper getName]]
+    set ports {}
+    set others 0
+    foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+      if {![register_clock $iterm]} continue
+      if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+        lappend ports [list $iterm {*}[[$iterm getInst] getLocation]]
+      } else {
+        incr others
+      }
+    }
+    if {$others} {
+      set copy [string map {/ _ . _ \\ {} \[ _ \] _} $name]_port$round
+      set feed [clock_cell [[$block findInst $name] getMaster] $copy [centre_of $ports] $upper]
+      foreach item $ports {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      puts [format "port round %d: leaf %s with %d port registers %.1f ps after their mean of %.1f, port registers moved to %s fed from %s" \
+        $round $name [llength $values] $late $mean $copy [$upper getName]]
+    } else {
+      $input disconnect
+      $input connect $upper
+      puts [format "port round %d: leaf %s with %d port registers %.1f ps after their mean of %.1f, fed from %s" \
+        $round $name [llength $values] $late $mean [$upper getName]]
+    }
     incr moved
   }
   if {$moved == 0} break
