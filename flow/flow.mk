@@ -90,3 +90,11 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(klayout_tech)
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	PLACED_ODB=$(FLOW_BUILD)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# layout pictures for the run records, from the images that the placement and final stages save
+.PHONY: pictures
+pictures: $(FLOW_BUILD)/6_final.gds
+	cp $(FLOW_BUILD)/3_place.png runs/pictures/place.png
+	cp $(FLOW_BUILD)/6_final.png runs/pictures/final.png
+	convert runs/pictures/place.png -resize 640x runs/pictures/place_small.png
+	convert runs/pictures/final.png -resize 640x runs/pictures/final_small.png

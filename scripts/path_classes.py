@@ -21,11 +21,11 @@ def unit(pin):
                          ("u_reset", "resets")):
         if pin.startswith(prefix):
             return name
-    return "ports" if "/" not in pin else "other"
+    return "pins" if "/" not in pin else "other"
 
 
 def latency(points):
-    return points[-1]["arrival"] * 1e12 if points else 0.0
+    return points[-1]["arrival"] * 1e12 if points else None
 
 
 def main():
@@ -39,14 +39,19 @@ def main():
         for check in checks:
             key = (unit(check["startpoint"]), unit(check["endpoint"]))
             slack = check["slack"] * 1e12
-            skew = latency(check.get("target_clock_path", [])) - latency(check.get("source_clock_path", []))
+            # a path from or to a pin of the block has one register clock, so no skew
+            launch = latency(check.get("source_clock_path", []))
+            capture = latency(check.get("target_clock_path", []))
+            pins = "/" not in check["startpoint"] or "/" not in check["endpoint"]
+            skew = None if pins or launch is None or capture is None else capture - launch
             entry = classes.setdefault(key, [0, slack, skew])
             entry[0] += 1
             if slack < entry[1]:
                 entry[1], entry[2] = slack, skew
         print(f"{kind}: {len(checks)} endpoints in {path}")
         for (start, end), (count, slack, skew) in sorted(classes.items(), key=lambda item: item[1][1]):
-            print(f"  {start} -> {end}: {count} endpoints, worst {slack:+.1f} ps, capture minus launch clock {skew:+.1f} ps")
+            clocks = "no register pair" if skew is None else f"capture minus launch clock {skew:+.1f} ps"
+            print(f"  {start} -> {end}: {count} endpoints, worst {slack:+.1f} ps, {clocks}")
 
 
 main()
