@@ -450,6 +450,14 @@ sized it, and ``flow/floorplan.tcl`` now sets it directly:
 Any later RTL change needs a reason from a report, a review or a failing
 test, and is listed with it in the runs table.
 
+The RTL has not changed since. Synthesis has: since commit 241061d the ECC
+encoders and decoders are mapped as written before the main ABC pass, so that
+the ``rtl`` check can match their parity trees (1,073 compare points were left
+to random simulation before, 4 after). That adds 55 cells, and the frozen
+outline holds the netlist at 52.47% after halos (run S8). Run S8, one
+``make signoff`` from a fresh clone of commit a0f9efa, is the run of record
+(see the run record Clean runs at freeze).
+
 Each slice is a quad of its four SRAMs in two columns of two. The west column
 is mirrored so that the pins of all four face a vertical channel 11.5 um wide
 between the columns, which leaves 8.5 um of rows between the halos. A quad is
@@ -852,16 +860,140 @@ mean of the port registers, against 44.5 ps):
   at a time. On the tree of run S2 no port register then lay more than 30 ps
   from the mean (the fabric interface had been 38 to 42 ps late at the tree).
 
-The tree stage reports the arrivals at every register clock pin with its own
-procedure (``report_clock_arrivals`` in ``flow/corners.tcl``). On the tree of
-run S4, with placement parasitics after repair, ``core_clk`` had a mean
-insertion delay of 396 ps and a skew of 120 ps at SS (234 ps and 92 ps at FF),
-and ``apb_clk`` a skew of about 3 ps.
+Run S4 showed two more faults of the tree builder, both on gated branches.
+It hung single registers on branch nets among leaf buffers (117 ps estimated
+and 88 ps routed at SS on one of them), and it left leaf buffers far from
+their registers (one 23 um away, 30 ps estimated and 62.5 ps routed). The tree
+stage therefore takes three more steps:
 
-Measured by sign-off on the layout of run S5 at SS, the ``core_clk`` tree has a
-mean insertion delay of 377 ps and a skew of 110 ps, the port registers lie
-within 20.7 ps of their mean, and the worst clock-pin slew at TT is 55.8 ps
-(run S1: 338 ps, 98.8 ps, 49.2 ps and 72.6 ps).
+- A register on a branch net moves to the nearest leaf net below that branch.
+- A leaf buffer more than 10 um from the centre of its registers moves to that
+  centre (55 leaves on the tree of run S8).
+- Where a late port leaf also clocks other registers, only its port registers
+  move, to a copy of the leaf buffer fed one level higher. Lifting the whole
+  leaf had made the others early too (run S7: E1 write-enable registers of
+  slice 2, captured 41 ps before the engine register that launches into them).
+
+The stage ends with ``check_clock_leaves`` (``flow/corners.tcl``), which fails
+on any register left on a branch net and on any register clock pin estimated
+above 55 ps at SS. On the tree of run S4 it finds five misses. On the tree of
+run S8 it finds none, with 50.3 ps at worst, and the split stage after routing
+then moved no register and cut no clock leaf.
+
+The stages report the arrivals at every register clock pin
+(``report_clock_arrivals`` and, by unit and by band, ``report_clock_groups``).
+Without the SRAM taps, which are planned about 35 ps early, the register
+arrivals of run S8 at the end of the flow, on its own extraction, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Registers
+     - SS, ps (min / mean / max)
+     - FF, ps (min / mean / max)
+     - Spread at SS, ps
+   * - all 8,907
+     - 373.8 / 419.6 / 483.0
+     - 221.0 / 248.7 / 301.4
+     - 109.1
+   * - quad band, 2,759
+     - 373.8 / 425.7 / 483.0
+     - 221.0 / 254.0 / 301.4
+     - 109.1
+   * - south band, 6,148
+     - 390.1 / 416.8 / 449.1
+     - 221.8 / 246.3 / 270.7
+     - 58.9
+   * - slice 0, 1,205
+     - 377.7 / 414.4 / 465.0
+     - 221.2 / 243.1 / 286.6
+     - 87.4
+   * - slice 1, 1,205
+     - 373.8 / 416.0 / 476.6
+     - 224.5 / 246.8 / 295.9
+     - 102.8
+   * - slice 2, 1,205
+     - 388.4 / 418.3 / 481.9
+     - 221.0 / 246.9 / 299.0
+     - 93.5
+   * - slice 3, 1,205
+     - 391.0 / 414.4 / 481.4
+     - 225.2 / 243.0 / 298.6
+     - 90.4
+   * - scoreboard, 2,224
+     - 404.3 / 418.6 / 438.4
+     - 237.8 / 247.9 / 266.6
+     - 34.1
+   * - ports and crossbar (top level), 652
+     - 407.3 / 415.1 / 428.3
+     - 240.0 / 245.7 / 256.1
+     - 21.0
+   * - engine, 147
+     - 403.2 / 431.7 / 482.0
+     - 229.0 / 257.2 / 300.1
+     - 78.8
+   * - walker interface, 219
+     - 389.4 / 414.0 / 445.8
+     - 233.3 / 249.0 / 269.6
+     - 56.4
+   * - fabric interface, 181
+     - 381.4 / 427.0 / 483.0
+     - 236.6 / 261.8 / 301.1
+     - 101.5
+   * - registers and event counters, 662
+     - 404.5 / 452.0 / 482.9
+     - 239.5 / 276.1 / 301.4
+     - 78.4
+
+Two parts of that spread are intended: the port registers are pulled towards
+their mean (sign-off reads 35.4 ps from it in run S8, against 44.5 ps allowed), and each clock gate is delayed until
+its registers' mean lies within 10 ps of the free-running registers. The rest
+is not intended. The south band, where the scoreboard, ports and the slices'
+E1 and E4 registers sit, keeps within 59 ps. In the quad band, which holds
+the channels' gated E3, read-modify-write and write-data leaves, the fabric
+interface and the event counters, registers arrive from 374 to 483 ps. The
+event counters sit about 32 ps after the mean, behind upper nets of up to 21
+leaf buffers (on the tree of run S6 one such net took 36 ps in its wire). An
+extra step that cut such upper nets in two, like a leaf, brought the skew of
+run S6's tree from 102.5 to 98.3 ps at SS (75.7 to 67.9 ps at FF). It also
+changed which leaves the port step lifted, so that a level-3 net took nine
+leaves and the engine's launch came 35 ps later, and it cost 20 ps of setup on
+the engine-to-slice paths at the tree. It was therefore left out, and the
+unintended spread stays as an open item.
+
+On the worst paths of run S8 after routing, read with the project's
+``scripts/path_classes.tcl`` on the flow's extraction, the clocks take this
+much of the margin (capture minus launch arrival, with the 5% derate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Class
+     - Routed slack
+     - Clock share
+     - Where the skew lies
+   * - port registers to scoreboard, setup
+     - -43.5 ps (37 endpoints)
+     - -44.8 ps
+     - port leaves pulled ahead of the scoreboard's
+   * - engine to slice E1, setup
+     - -7.6 ps (4 endpoints)
+     - -39.2 ps
+     - E1 write enables on early south-band leaves
+   * - E3 way word to error flags, hold
+     - +3.7 ps (7 endpoints)
+     - +101.8 ps
+     - gated E3 leaves early against free-running flags
+   * - E1 to SRAM inputs, hold
+     - +6.0 ps (22 endpoints)
+     - +20.8 ps
+     - the planned early SRAM tap
+
+The swap stage closed the two setup classes (+6.3 ps at the end of the flow,
++8.5 ps on the engine path), and hold repair at global route had already
+covered the hold classes.
 
 Repair after routing
 --------------------
@@ -883,8 +1015,14 @@ session of its own:
   tree builder hung on a branch net among leaf buffers, with more than 62 ps
   at SS, moves to the nearest leaf of that net, and a leaf over 62 ps is cut
   in two with a copy of its buffer (run S4: 88 ps at SS, 75.6 ps at TT, on
-  such a register). A pin that the router then finds without an access point
-  (DRT-1231) has its net routed again on a second attempt.
+  such a register). Since the tree stage moves such registers itself, this
+  check is kept only for what routing alone causes; in run S8 it moved no
+  register and cut no leaf, and the stage cut three data nets. The router's
+  incremental pass can stop with DRT-1231 on a pin of a net that the stage did
+  not touch (runs S4 and S6, each on the 1 um scan-enable pin of an SDFHx1),
+  where a routing window holds part of the pin but none of its access points.
+  That is a fault of the router, so the stage is run again with the net of
+  each such pin routed again too; run S8 did not meet it.
 - ``5_3_eco``: threshold-voltage swaps alone. The LVT, RVT and SLVT cells of
   one function and size share their footprint and pins, so no cell moves and no
   wire changes. Each round makes every cell on each path under 10 ps of setup
@@ -900,6 +1038,13 @@ session of its own:
 The resizer's own repair is not used after routing: once it has changed a
 cell, it times the routed nets without their extracted parasitics (its worst
 slack on S2 jumped from -24.8 ps to +13.1 ps after five resizes).
+
+In run S8 the swap stage made 143 cells faster and one slower, which took the
+routed -43.5 ps to +6.3 ps of setup at the end of the flow, with +3.7 ps of
+hold. Its own report after the swaps read -927.6 ps. The same database read
+again with the split stage's parasitics gives +6.3 ps, so that figure comes
+from the stage's timing state after its last swap, not from the design. Run S7
+needed 9 cells faster and 5 slower, from -11.4 ps to +10.5 ps.
 
 Protocol models
 ---------------

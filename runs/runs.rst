@@ -109,6 +109,36 @@ parasitics. A dash means that the stage was not reached.
      - 0
      - 9,572 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
      - Sign-off at RTL freeze
+   * - S6
+     - 64cb867, fresh clone
+     - split stage (stopped by hand after DRT-1231, no sign-off)
+     - -9.0 (routed, flow's extraction)
+     - -12.2
+     - -1.5
+     - 0
+     - -
+     - -
+     - Clean runs at freeze
+   * - S7
+     - 1e1ab6e, fresh clone
+     - GDS and complete sign-off, failed only ``record``
+     - +10.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 9,644 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
+     - Clean runs at freeze
+   * - S8
+     - a0f9efa, fresh clone
+     - GDS and complete sign-off, ``SIGNOFF PASS`` with ``--record``
+     - +8.5
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 9,678 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
+     - Clean runs at freeze
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).

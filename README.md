@@ -11,40 +11,41 @@ sharer cluster, waits for the page's earlier writes to commit, and then writes
 the new owner. It is a flat ASAP7 block at 1.125 GHz (889 ps, SS 0.63 V
 100 C), signed off in the modes `func` and `shift`.
 
-![Routed layout, run S5](runs/pictures/final_small.png)
+![Routed layout, run S8](runs/pictures/final_small.png)
 
 RTL is frozen at commit 4fdcd12, with the outline of 217.188 x 144.720 um
-(`doc/plan.rst`, RTL freeze). Run S5, the complete sign-off run of S4's
-routed layout through the repair stages of commit f9eb504, ended in
-`SIGNOFF PASS` with 28 checks passed, in both modes at SS, TT and FF. Run S4
-(RTL synthesized from commit 0430350 and matched to the frozen RTL by the
-`rtl` check) had missed only the clock-pin slew. `runs/signoff.csv` holds
-S5's figures. Bench figures come from runs M3 and M4, the latter on the
-frozen RTL. The runs table in `runs/runs.rst` gives each run.
+(`doc/plan.rst`, RTL freeze). Run S8 is the run of record: one `make signoff`
+from a fresh clone of commit a0f9efa with `build/` empty, pinned to 8 threads,
+which ended in `SIGNOFF PASS` in both modes at SS, TT and FF once signed with
+`SIGNOFF_FLAGS=--record` (its first sign-off failed only the `record` check,
+whose figures were still those of run S5). The project's own scripts passed
+on the same layout. `runs/signoff.csv` holds S8's figures, and
+`runs/clean_runs_at_freeze.rst` records S6 to S8. Bench, coverage and mutant figures come from
+the sign-off of S8.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Setup at SS, 889 ps, `func` | slack at least 0 | +10.4 ps | S5 (f9eb504) |
-| Hold, every mode and corner | slack at least 0 | +4.0 ps (FF) | S5 (f9eb504) |
-| `shift` mode, 10 ns | met | setup +7.10 ns, hold +4.0 ps | S5 (f9eb504) |
-| Port skew at port registers | within 5% of the period (44.5 ps) | 20.7 ps | S5 (f9eb504) |
-| Clock-pin slew at TT | at most 60 ps | 55.8 ps (75.6 ps on 2 pins in S4) | S5 (f9eb504) |
-| Slew and capacitance | within Liberty's limits | no pin over; worst slew 301 ps of 320 | S5 (f9eb504) |
-| Throughput without slice conflicts | 4 checks per cycle | 4.000 | M4 (4fdcd12) |
-| Verdict latency, uncontended | at most 8 cycles | 6 | M4 (4fdcd12) |
+| Setup at SS, 889 ps, `func` | slack at least 0 | +8.5 ps | S8 (a0f9efa) |
+| Hold, every mode and corner | slack at least 0 | +3.7 ps (FF) | S8 (a0f9efa) |
+| `shift` mode, 10 ns | met | setup +7.15 ns, hold +3.7 ps | S8 (a0f9efa) |
+| Port skew at port registers | within 5% of the period (44.5 ps) | 35.4 ps | S8 (a0f9efa) |
+| Clock-pin slew at TT | at most 60 ps | 42.3 ps, with no register moved after routing | S8 (a0f9efa) |
+| Slew and capacitance | within Liberty's limits | no pin over; worst slew 297 ps of 320 | S8 (a0f9efa) |
+| Throughput without slice conflicts | 4 checks per cycle | 4.000 | S8 (a0f9efa) |
+| Verdict latency, uncontended | at most 8 cycles | 6 | S8 (a0f9efa) |
 | Scoreboard depth | 24 to 48 | 44 (the least for full rate) | P1 (fc36a88) |
-| Standard cells | about 48,000 (estimate) | 58,363 synthesized, 68,173 placed with the tree, repair and scan | S4, S5 (0430350, f9eb504) |
-| Outline | rectangle 1.5:1 | 217.188 x 144.720 um (1.501), frozen | S4 (0430350) |
-| Utilization after 1.5 um halos | 52% | 52.02% at the floorplan | S4 (0430350) |
-| SLVT share | at most 32% | 17.51% | S5 (f9eb504) |
-| M7 reserved for chip buses | one third of the tracks | 8 bands, no block shape inside | S5 (f9eb504) |
-| Static IR drop | at most 3% per rail | 2.01% (VSS), 1.74% (VDD) | S5 (f9eb504) |
-| Power, workload | reported | 82.6 mW at TT, 2.25 mW of it leakage | S5 (f9eb504) |
-| DRC, LVS | clean | 0 violations, LVS clean | S5 (f9eb504) |
-| Gate-level simulation | passes from random and all-ones starts | 20 of 20 runs | S5 (f9eb504) |
-| RTL against the final netlist | equal | outputs 229 of 229 proved; 8,202 of 9,275 register next states proved, the rest with no difference in 64 random runs of 20,000 cycles | S5 (f9eb504) |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | M4 (4fdcd12) |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | M4 (4fdcd12) |
+| Standard cells | about 48,000 (estimate) | 58,484 synthesized, 68,914 placed with the tree, repair and scan | S8 (a0f9efa) |
+| Outline | rectangle 1.5:1 | 217.188 x 144.720 um (1.501), frozen | S8 (a0f9efa) |
+| Utilization after 1.5 um halos | 52% | 52.47% at the floorplan | S8 (a0f9efa) |
+| SLVT share | at most 32% | 18.32% | S8 (a0f9efa) |
+| M7 reserved for chip buses | one third of the tracks | 8 bands, no block shape inside | S8 (a0f9efa) |
+| Static IR drop | at most 3% per rail | 2.04% (VSS), 1.98% (VDD) | S8 (a0f9efa) |
+| Power, workload | reported | 82.7 mW at TT, 2.27 mW of it leakage | S8 (a0f9efa) |
+| DRC, LVS | clean | 0 violations, LVS clean | S8 (a0f9efa) |
+| Gate-level simulation | passes from random and all-ones starts | 20 of 20 runs | S8 (a0f9efa) |
+| RTL against the final netlist | equal | outputs 229 of 229 proved; 9,271 of 9,275 register next states proved, the other 4 with no difference in 64 random runs of 20,000 cycles | S8 (a0f9efa) |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | S8 (a0f9efa) |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | S8 (a0f9efa) |
 
 ## Tools
 
@@ -65,6 +66,7 @@ package) for the protocol models.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages; each is redone when the content of its inputs changes (`eco` is the split and threshold-voltage repair after routing) |
 | `make signoff` | the flow to GDS, the complete `signoff` run and the project's own scripts (about two hours on 8 cores); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make own-checks`, `make own-faults` | the project's own scripts, and each of them failing on a planted fault |
+| `make pictures` | copies the flow's placement and layout pictures into `runs/pictures`, with small copies (ImageMagick) |
 
 `build/` holds every result and is never committed.
 
@@ -77,26 +79,34 @@ package) for the protocol models.
 
 ## Open items
 
-- The `rtl` check proves every output and 8,202 of 9,275 register next states;
-  the others (such as the E1 write data registers) rest on 64 random runs of
-  20,000 cycles, which found no difference. This is not a full proof.
+- The `rtl` check proves every output and 9,271 of 9,275 register next
+  states. The four left are bits 1 to 4 of `u_regs.increment` for the
+  unexpected-acknowledgement counter, the population count of 24 events.
+  Synthesis builds that count as an adder tree of another shape than the RTL's
+  sum of six nibble counts, and the check's SAT step reaches its conflict limit
+  before it can match them. They rest on 64 random runs of 20,000 cycles, which
+  found no difference. This is not a full proof.
 - The DRC deck ran on 66 of the die's 330 windows, as `signoff` draws them.
 - The limits name a planned size of 96,000 cells, twice the specification's
   estimate of about 48,000; it stands in `signoff/pending`. The design has
-  58,363 cells after synthesis, over the estimate, with its full function.
-- Mutants 13, 25, 94 and 99 survive the bench, for the reasons in
-  `runs/bench.rst`; 94 is not explained.
+  58,484 cells after synthesis, over the estimate, with its full function
+  (`doc/plan.rst`, Size by unit).
+- Mutants 13, 25 and 99 survive the bench, for the reasons in
+  `runs/bench.rst`.
+- `make model` fails on one fault run, `queued-fill-not-joined`, which stops
+  on another ownership assertion than the one it expects (run Q1,
+  `runs/model.rst`).
+- The router's incremental pass can stop with DRT-1231 on a pin of a net that
+  the split stage did not touch (runs S4 and S6). The fault lies in the
+  router, so `flow/split.sh` runs the stage again with that net routed again.
+- Clock skew that the tree does not intend remains: 109 ps at SS over all
+  registers in run S8, most of it in the quad band's gated leaves and the event
+  counters (`doc/plan.rst`, Clock tree). A step that cut late upper nets in two
+  lowered it by 4 ps but cost 20 ps of setup, and was left out.
 - The own scripts stand in only where `signoff` measures nothing: the scan
   shift simulation, the four-state reset simulation, utilization after halos,
   the SLVT share and the M7 bands. Flat timing across a hierarchy does not
   apply to this flat block, and the SDCs set no clock-path slew limit, so no
   clock-slew script applies.
-- The clock-pin slew is mended after routing: the tree builder hangs a few
-  registers on branch nets among leaf buffers, and the split stage moves them
-  to leaves (run S5). The tree stage itself does not yet do so.
-- `make` rebuilds from the frozen RTL of commit 4fdcd12, while runs S4 and S5
-  were synthesized from commit 0430350 (the same function, matched by the
-  `rtl` check), and S5 took S4's routed database through the repair stages of
-  commit f9eb504 without a new tree or route. A new `make signoff` run
-  therefore gives a layout of its own within the frozen outline, not yet
-  signed off.
+- The flow's own SPEF leaves 35 gated clock nets unannotated (STA-1650, a name
+  mismatch); sign-off extracts every net itself.
