@@ -742,9 +742,12 @@ The planned size of the block at ``SB_DEPTH`` 44 is therefore corrected to about
 58,400 standard cells after synthesis and 53,100 once the synthesis buffers are
 removed. With every register counted as its scan flip-flop these take 8,168 um2,
 52.06% of the frozen core after halos at the floorplan of the same clean run.
-Placement, the clock tree, repair and scan bring the block to about 68,200 cells
-and 9,570 um2 (run S5). The estimate of about 48,000 cells holds for a
-scoreboard of 32 entries, which cannot give full rate.
+Since commit 241061d synthesis maps the ECC encoders and decoders as written
+(see RTL freeze), which adds 55 cells. Run S8, the run of record, synthesized
+58,484 cells, had 53,340 netlist cells at the floorplan once 5,195 buffers were
+removed (8,235 um2, 52.47% after halos, by the utilization script), and placed 68,914 with the tree, repair and scan
+(9,678 um2). The estimate of about 48,000 cells holds for a scoreboard of 32
+entries, which cannot give full rate.
 
 Power grid and M7 reservation
 -----------------------------
