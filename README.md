@@ -20,8 +20,8 @@ which ended in `SIGNOFF PASS` in both modes at SS, TT and FF once signed with
 `SIGNOFF_FLAGS=--record` (its first sign-off failed only the `record` check,
 whose figures were still those of run S5). The project's own scripts passed
 on the same layout. `runs/signoff.csv` holds S8's figures, and
-`runs/clean_runs_at_freeze.rst` records S6 to S8. Bench, coverage and mutant figures come from
-the sign-off of S8.
+`runs/clean_runs_at_freeze.rst` records S6 to S8. Bench, coverage and
+mutant figures come from the sign-off of S8.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -52,8 +52,8 @@ the sign-off of S8.
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` counts as signed off. It also uses OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, the ASAP7 platform of the flow, and rumur (Debian
-package) for the protocol models.
+Icarus Verilog, KLayout, the ASAP7 platform of the flow, rumur (Debian
+package) for the protocol models, and ImageMagick for `make pictures`.
 
 ## Commands
 
