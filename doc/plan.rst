@@ -753,11 +753,13 @@ Power grid and M7 reservation
 -----------------------------
 
 Signals route on M2 to M7. The top level reserves one third of the M7 tracks
-across the whole block for chip buses. M7 is vertical at a 64 nm pitch, so a
-209 um die has about 3,270 tracks and about 1,090 are reserved. They are held
-as eight bands of 137 whole tracks (8.8 um), one centred over each SRAM column,
-where the block's own routing has no use for M7. The bands are M7 routing
-blockages in the block and are left open in its abstract. The crossbar and the
+across the whole block for chip buses. M7 is vertical at a 64 nm pitch, so the
+frozen 217.188 um die has 3,394 tracks, and 1,131 of them are reserved. They
+are held as eight bands of 141 or 142 whole tracks (about 9.0 um), one centred
+in each eighth of the width (``flow/m7_reserve.tcl``, run S8). The first plan
+centred them over the SRAM columns; the bands as built are spaced evenly
+instead. The bands are M7 routing blockages in the block and are left open in
+its abstract. The crossbar and the
 channel-to-band wiring run outside them, over the channels and the south band.
 
 The grid has M1 and M2 follow-pins, M5 and M6 straps at the kit's 5.4 um pitch

@@ -98,3 +98,28 @@ pictures: $(FLOW_BUILD)/6_final.gds
 	cp $(FLOW_BUILD)/6_final.png runs/pictures/final.png
 	convert runs/pictures/place.png -resize 640x runs/pictures/place_small.png
 	convert runs/pictures/final.png -resize 640x runs/pictures/final_small.png
+
+# hand-off views of the final database
+views_dir = $(BUILD)/views
+views_openroad = VIEWS=$(abspath $(views_dir)) $(flow_openroad)
+views_corners = ss tt ff
+views_modes = func shift
+
+.PHONY: views
+views: $(views_dir)/rmt.gds $(views_dir)/rmt.lef $(foreach corner,$(views_corners),$(views_dir)/rmt_$(corner).lib) \
+  $(foreach mode,$(views_modes),$(views_dir)/rmt_$(mode).sdc)
+
+$(views_dir)/rmt.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract, netlists with and without supplies, and parasitics
+$(views_dir)/rmt.lef $(views_dir)/rmt.v $(views_dir)/rmt_pg.v $(views_dir)/rmt.spef &: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/setup.tcl
+	@mkdir -p $(@D)
+	$(views_openroad) flow/views.tcl > $(views_dir)/views.log 2>&1 || (tail -40 $(views_dir)/views.log; exit 1)
+
+$(views_dir)/rmt_%.sdc: $(views_dir)/rmt.spef flow/views_sdc.tcl constraints/rmt_%.sdc
+	VIEWS_MODE=$* $(views_openroad) flow/views_sdc.tcl > $(views_dir)/sdc_$*.log 2>&1 || (tail -40 $(views_dir)/sdc_$*.log; exit 1)
+
+$(views_dir)/rmt_%.lib: $(views_dir)/rmt_func.sdc flow/views_model.tcl
+	VIEWS_CORNER=$* $(views_openroad) flow/views_model.tcl > $(views_dir)/model_$*.log 2>&1 || (tail -40 $(views_dir)/model_$*.log; exit 1)
