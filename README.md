@@ -110,5 +110,13 @@ package) for the protocol models, and ImageMagick for `make pictures`.
   the SLVT share and the M7 bands. Flat timing across a hierarchy does not
   apply to this flat block, and the SDCs set no clock-path slew limit, so no
   clock-slew script applies.
-- The flow's own SPEF leaves 35 gated clock nets unannotated (STA-1650, a name
-  mismatch); sign-off extracts every net itself.
+- The flow's SPEF, and the views' SPEF written from it, lose the parasitics of
+  the cloned clock-gate nets when read back (STA-1650 and STA-1648 on names
+  such as `clonenet_1_g_slice[0].u_slice/clk_e2`, 60 warnings a corner in run
+  S8). The clone's net name puts a prefix before a hierarchical path, so its
+  first path element names no instance and the reader cannot find the net.
+  Not yet fixed; sign-off extracts every net itself.
+- The views are not yet complete: one SPEF serves all corners, since the
+  platform's extraction rules hold one RC corner, the Liberty files carry no
+  leakage, and `make signoff` does not yet run `make views` or prove the
+  committed views equal the built ones. There is no release yet.
