@@ -282,11 +282,14 @@ module rmt_tb;
     latency = edge_now - check.accepted;
     if (!contended) begin
       uncontended_checks++;
+      pair_uncontended[p][slice]++;
       if (latency > max_uncontended)
         max_uncontended = latency;
+      if (latency > pair_worst[p][slice])
+        pair_worst[p][slice] = latency;
       if (latency != 6)
         slow_uncontended++;
-      if (latency > 8)
+      if (latency > VERDICT_CYCLES)
         fail($sformatf("uncontended verdict latency %0d on port %0d, slice %0d (accepted at %0d)", latency, p, slice,
                        check.accepted));
     end
@@ -1500,9 +1503,7 @@ module rmt_tb;
     workload_start = edge_now + 1;
     gen_mode = 2;
     wait_edges(200);
-    max_uncontended = 0;
-    uncontended_checks = 0;
-    slow_uncontended = 0;
+    clear_latency();
     accepted_start = total_accepted;
     edge_start = edge_now;
     wait_edges(2200);
@@ -1511,6 +1512,17 @@ module rmt_tb;
     gen_mode = 0;
     wait_quiet();
     rate = real'(accepted_end - accepted_start) / real'(edge_end - edge_start);
+
+    // worst uncontended latency of every port and slice pair
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 4; s++) begin
+        $display("LATENCY port %0d slice %0d worst %0d checks %0d", p, s, pair_worst[p][s], pair_uncontended[p][s]);
+        if (pair_uncontended[p][s] == 0)
+          fail($sformatf("workload: no uncontended check from port %0d to slice %0d", p, s));
+        else if (pair_worst[p][s] > VERDICT_CYCLES)
+          fail($sformatf("workload: worst uncontended latency %0d from port %0d to slice %0d, the bound is %0d",
+                         pair_worst[p][s], p, s, VERDICT_CYCLES));
+      end
     $display("FIGURE checks_per_cycle %0.4f", rate);
     $display("FIGURE verdict_cycles %0d", max_uncontended);
     $display("workload: %0d checks over %0d cycles, %0d uncontended, %0d of them slower than 6 edges",

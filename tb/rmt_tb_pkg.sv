@@ -10,6 +10,9 @@ package rmt_tb_pkg;
   // a fill lands within this many edges of its acceptance
   localparam int FILL_WINDOW = 40;
 
+  // verdict bound without contention, in edges from acceptance
+  localparam int VERDICT_CYCLES = 8;
+
   // verdict codes and reasons
   localparam bit [1:0] CODE_ALLOW = 2'b01;
   localparam bit [1:0] CODE_DENY = 2'b10;
@@ -696,6 +699,8 @@ package rmt_tb_pkg;
   int max_uncontended;
   int uncontended_checks;
   int slow_uncontended;
+  int pair_worst[4][4];
+  int pair_uncontended[4][4];
   int slice_last_fill[4];
   int slice_engine_until[4];
   int slice_grant_edge[4][$];
@@ -1319,6 +1324,16 @@ package rmt_tb_pkg;
     count_unexpected_commits = 0;
   endfunction
 
+  function automatic void clear_latency();
+    max_uncontended = 0;
+    uncontended_checks = 0;
+    slow_uncontended = 0;
+    foreach (pair_worst[p, s]) begin
+      pair_worst[p][s] = 0;
+      pair_uncontended[p][s] = 0;
+    end
+  endfunction
+
   function automatic void bench_init(int seed);
     random_seed(seed);
     edge_now = 0;
@@ -1334,9 +1349,7 @@ package rmt_tb_pkg;
     total_misses = 0;
     total_fills = 0;
     unexpected_acks = 0;
-    max_uncontended = 0;
-    uncontended_checks = 0;
-    slow_uncontended = 0;
+    clear_latency();
     commit_delay_min = 2;
     commit_delay_max = 2;
     commit_hold = 0;
