@@ -142,3 +142,76 @@ RTL all ten bench runs of ``make bench`` passed, the ``ecc`` run in 0.75 s.
 
 M5 took 1236 s. Coverage and the sign-off bench check were not run again
 with the new case.
+
+Run B2: ``make bench`` on the testbench of commit f9330ae, which adds a latency table to the
+``workload`` test. All ten runs passed. The run now prints the worst
+uncontended latency of every port and slice pair, in edges from acceptance to
+verdict, with the number of uncontended checks behind it. It fails when a pair
+has no uncontended check in the measured window or is over the bound of 8. The
+existing check of each verdict against the bound is kept. The sign-off's
+gate-level runs of ``workload`` print the same lines, but they were not run
+with this change.
+
+::
+
+   LATENCY port 0 slice 0 worst 6 checks 512
+   LATENCY port 0 slice 1 worst 6 checks 575
+   ...
+   LATENCY port 3 slice 3 worst 6 checks 512
+   FIGURE checks_per_cycle 4.0000
+   FIGURE verdict_cycles 6
+   workload: 8800 checks over 2200 cycles, 8828 uncontended, 0 of them slower than 6 edges
+
+.. list-table:: Worst uncontended latency in edges (uncontended checks)
+   :header-rows: 1
+
+   * - Port
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+   * - 0
+     - 6 (512)
+     - 6 (575)
+     - 6 (608)
+     - 6 (512)
+   * - 1
+     - 6 (512)
+     - 6 (512)
+     - 6 (575)
+     - 6 (608)
+   * - 2
+     - 6 (608)
+     - 6 (512)
+     - 6 (512)
+     - 6 (575)
+   * - 3
+     - 6 (575)
+     - 6 (608)
+     - 6 (512)
+     - 6 (512)
+
+No stimulus change was needed. The workload moves all four ports to the next
+slice together every 128 cycles, so the ports never share a slice and each
+pair is met for at least four periods of the window. The 28 checks beyond the
+8800 of the window were in flight when it opened.
+
+The new check was seen to fail in scratch copies of the testbench. With the
+uncontended checks of port 2 to slice 1 left out, the run failed once:
+
+::
+
+   LATENCY port 2 slice 1 worst 0 checks 0
+   BENCH FAIL: edge 3409, 3033.565 ns: workload: no uncontended check from port 2 to slice 1
+
+With the bound of the table alone set to 5, all 16 pairs failed (the message
+still names the bound of 8, since only the comparison was changed):
+
+::
+
+   LATENCY port 0 slice 0 worst 6 checks 512
+   BENCH FAIL: edge 3409, 3033.565 ns: workload: worst uncontended latency 6 from port 0 to slice 0, the bound is 8
+
+With the bound of both checks set to 5, every uncontended verdict also failed
+the existing check (9618 failures, the first being "uncontended verdict
+latency 6 on port 0, slice 0 (accepted at 322)").
