@@ -143,14 +143,14 @@ RTL all ten bench runs of ``make bench`` passed, the ``ecc`` run in 0.75 s.
 M5 took 1236 s. Coverage and the sign-off bench check were not run again
 with the new case.
 
-Run B2: ``make bench`` on the testbench of commit f9330ae, which adds a latency table to the
-``workload`` test. All ten runs passed. The run now prints the worst
-uncontended latency of every port and slice pair, in edges from acceptance to
-verdict, with the number of uncontended checks behind it. It fails when a pair
-has no uncontended check in the measured window or is over the bound of 8. The
-existing check of each verdict against the bound is kept. The sign-off's
-gate-level runs of ``workload`` print the same lines, but they were not run
-with this change.
+Run B2: ``make bench`` on the testbench of commit f9330ae, which adds a
+latency table to the ``workload`` test. All ten runs passed. The run now
+prints the worst uncontended latency of every port and slice pair, in edges
+from acceptance to verdict, with the number of uncontended checks behind it.
+It fails when a pair has no uncontended check in the measured window or is
+over the bound of 8. The existing check of each verdict against the bound is
+kept. The sign-off's gate-level runs of ``workload`` print the same lines, but
+they were not run with this change.
 
 ::
 
