@@ -2280,6 +2280,15 @@ module rmt_tb;
     replace_in_full_set(last, faulty, filled, name);
   endtask
 
+  // the uncorrectable count, and ECC_LAST naming the last flagged word's way
+  task automatic expect_uncorrectable(int slice, int set, int count, int way, string what);
+    bit [31:0] data;
+    expect_reg(REG_CNT_UNCORRECTABLE, count, '1, what);
+    read_reg(REG_ECC_LAST, data);
+    if (data[13:0] != {8'(set), 2'(way), 2'(slice), 2'b11})
+      fail($sformatf("%s: ECC_LAST %08h, expected way %0d of set %0d", what, data, way, set));
+  endtask
+
   // a full set with uncorrectable words in ways 1 and 3, the upper one with
   // bit 54 inverted so that its state reads invalid; an install takes way 1
   // first, and ECC_LAST then names way 3 as the uncorrectable way left
@@ -2289,7 +2298,6 @@ module rmt_tb;
     bit [29:0] upper;
     bit [29:0] page;
     bit [29:0] last;
-    bit [31:0] data;
     string name;
     int tag;
     tag = 16'h0D00 + (set - 220) * 8;
@@ -2311,10 +2319,7 @@ module rmt_tb;
     check_on(1, clean[1], owner_of(clean[1]));
     wait_quiet();
     expect_code(clean[1], CODE_ALLOW, 0, {name, ": clean page in way 2"});
-    expect_reg(REG_CNT_UNCORRECTABLE, 2, '1, {name, ": both words flagged by one read"});
-    read_reg(REG_ECC_LAST, data);
-    if (data[13:0] != {8'(set), 2'd1, 2'(slice), 2'b11})
-      fail($sformatf("%s: ECC_LAST %08h before the install, expected way 1 of set %0d", name, data, set));
+    expect_uncorrectable(slice, set, 2, 1, {name, ": both words flagged by one read"});
 
     // the lower uncorrectable way is the victim
     check_on(2, page, owner_of(page));
@@ -2324,10 +2329,7 @@ module rmt_tb;
     check_on(3, page, owner_of(page));
     wait_quiet();
     expect_code(page, CODE_ALLOW, 0, {name, ": page installed in the full set"});
-    expect_reg(REG_CNT_UNCORRECTABLE, 1, '1, {name, ": one word left after the install"});
-    read_reg(REG_ECC_LAST, data);
-    if (data[13:0] != {8'(set), 2'd3, 2'(slice), 2'b11})
-      fail($sformatf("%s: ECC_LAST %08h after the install, expected way 3 of set %0d to be left", name, data, set));
+    expect_uncorrectable(slice, set, 1, 3, {name, ": one word left after the install"});
 
     // the next install takes way 3
     check_on(0, last, owner_of(last));
