@@ -82,29 +82,37 @@ package) for the protocol models, and ImageMagick for `make pictures`.
 ## Open items
 
 - The `rtl` check proves every output and 9,271 of 9,275 register next
-  states. The four left are bits 1 to 4 of `u_regs.increment` for the
+  states (run S8, commit a0f9efa). The four left are bits 1 to 4 of `u_regs.increment` for the
   unexpected-acknowledgement counter, the population count of 24 events.
   Synthesis builds that count as an adder tree of another shape than the RTL's
   sum of six nibble counts, and the check's SAT step reaches its conflict limit
   before it can match them. They rest on 64 random runs of 20,000 cycles, which
   found no difference. This is not a full proof.
-- The DRC deck ran on 66 of the die's 330 windows, as `signoff` draws them.
+- The DRC deck ran on 66 of the die's 330 windows, as `signoff` draws them
+  (run S8).
 - The limits name a planned size of 96,000 cells, twice the specification's
   estimate of about 48,000; it stands in `signoff/pending`. The design has
-  58,484 cells after synthesis, over the estimate, with its full function
+  58,484 cells after synthesis (run S8), over the estimate, with its full function
   (`doc/plan.rst`, Size by unit).
-- Mutants 13, 25 and 99 survive the bench, for the reasons in
+- Mutants 13, 25 and 99 survive the bench in run S8, for the reasons in
   `runs/bench.rst`.
 - `make model` fails on one fault run, `queued-fill-not-joined`, which stops
-  on another ownership assertion than the one it expects (run Q1,
-  `runs/model.rst`).
+  on another ownership assertion than the one it expects (run Q1, commit
+  64cb867, `runs/model.rst`).
 - The router's incremental pass can stop with DRT-1231 on a pin of a net that
   the split stage did not touch (runs S4 and S6). The fault lies in the
   router, so `flow/split.sh` runs the stage again with that net routed again.
-- Clock skew that the tree does not intend remains: 109 ps at SS over all
-  registers in run S8, most of it in the quad band's gated leaves and the event
+- Clock skew that the tree does not intend remains: sign-off reads 93.7 ps at
+  SS in run S8 (109 ps over all registers on the flow's own extraction), most
+  of it in the quad band's gated leaves and the event
   counters (`doc/plan.rst`, Clock tree). A step that cut late upper nets in two
-  lowered it by 4 ps but cost 20 ps of setup, and was left out.
+  lowered it by 4 ps but cost 20 ps of setup on run S6's placement, and was
+  left out. Port skew is 35.4 ps of the 44.5 ps allowed in S8 (S7: 25.0 ps),
+  since moving late port registers a whole tree level up overshoots.
+- The swap stage's own report after its last swap read -927.6 ps in run S8,
+  which a fresh read of the same database and parasitics does not repeat
+  (+6.3 ps, and +8.5 ps at sign-off). The cause in that tool session is not
+  explained.
 - The own scripts stand in only where `signoff` measures nothing: the scan
   shift simulation, the four-state reset simulation, utilization after halos,
   the SLVT share and the M7 bands. Flat timing across a hierarchy does not
