@@ -98,12 +98,15 @@ foreach net [$block getNets] {
 }
 puts "registers moved off branch nets: $moved_registers"
 
-# The tree builder leaves some leaf buffers of gated branches 20 to 80 um from their registers (run S4: a leaf of slice 0's read-modify-write bank stood 23 um west of its registers in the channel, 30 ps estimated and 62.5 ps routed at SS). A leaf buffer more than 10 um from the centre of its registers moves to that centre.
-set centred 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+# A clock net driven by a buffer: {driver {{register-clock-pin x y} ...} other-loads}, where balancing loads do not count as other loads; empty for any other net.
+proc buffer_leaf {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return {}
+  }
   set source [driver $net]
-  if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} continue
+  if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+    return {}
+  }
   set items {}
   set other 0
   foreach iterm [$net getITerms] {
@@ -114,6 +117,15 @@ foreach net [$block getNets] {
       incr other
     }
   }
+  return [list $source $items $other]
+}
+
+# The tree builder leaves some leaf buffers of gated branches 20 to 80 um from their registers (run S4: a leaf of slice 0's read-modify-write bank stood 23 um west of its registers in the channel, 30 ps estimated and 62.5 ps routed at SS). A leaf buffer more than 10 um from the centre of its registers moves to that centre.
+set centred 0
+foreach net [$block getNets] {
+  set leaf [buffer_leaf $net]
+  if {$leaf eq ""} continue
+  lassign $leaf source items other
   if {$other || [llength $items] == 0} continue
   set buffer [$source getInst]
   lassign [$buffer getLocation] x y
@@ -203,22 +215,14 @@ proc clock_pin_slew {iterm} {
 for {set round 0} {$round < 3} {incr round} {
   set split 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set source [driver $net]
-    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} continue
-    set sinks {}
+    set leaf [buffer_leaf $net]
+    if {$leaf eq ""} continue
+    lassign $leaf source items
     set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend sinks $iterm
-        set worst [expr {max($worst, [clock_pin_slew $iterm])}]
-      }
+    foreach item $items {
+      set worst [expr {max($worst, [clock_pin_slew [lindex $item 0]])}]
     }
-    if {$worst <= 55.0 || [llength $sinks] < 2} continue
-    set items {}
-    foreach iterm $sinks {
-      lappend items [list $iterm {*}[[$iterm getInst] getLocation]]
-    }
+    if {$worst <= 55.0 || [llength $items] < 2} continue
     lassign [halves $items] near far
     set buffer [$source getInst]
     set name [string map {/ _ . _ \\ {} \[ _ \] _} [$buffer getName]]_split$round
@@ -231,7 +235,7 @@ for {set round 0} {$round < 3} {incr round} {
       $iterm connect $feed
     }
     puts [format "split round %d: %s with %d registers at %.1f ps, %d moved to %s" \
-      $round [$net getName] [llength $sinks] $worst [llength $far] $name]
+      $round [$net getName] [llength $items] $worst [llength $far] $name]
     incr split
   }
   if {$split == 0} break
