@@ -163,6 +163,11 @@ output unknown after reset. Mutant 94 is caught by ``test=ecc``; 13, 25 and
      - clean
      - clean
 
+After S8, commit e3496c3 made the tree stage's centring and leaf split share
+one procedure. Run again on S8's placement at 8 threads, the stage made the
+same 50 decisions (moves, splits, port copies and its final check) and read
+the same slack and skew as in S8, so S8 stands for the later commits too.
+
 Not checked
 -----------
 
