@@ -418,4 +418,5 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_clock_leaves 55.0
 
+escape_stray_hierarchy
 write_db $build/4_cts.odb

@@ -5,7 +5,7 @@ flow_pin = taskset -c 0-$(shell expr $(FLOW_CORES) - 1)
 flow_openroad = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(flow_pin) openroad -threads $(FLOW_CORES) -no_splash -exit
 orfs_results = $(FLOW_BUILD)/orfs/results/asap7/rmt/base
 
-flow_common = flow/setup.tcl constraints/rmt_func.sdc
+flow_common = flow/setup.tcl flow/names.tcl constraints/rmt_func.sdc
 
 # A stage runs again when the content of its inputs changes. Each .sha file is rewritten only when the hash differs, so make's date test sees only real changes.
 define update_hash
