@@ -32,9 +32,10 @@ early: $(BUILD)/flow/3_place.odb
 
 ci: bench-signoff x-after-reset place early check-floorplan
 
-# layout to GDS, every check of the sign-off command, then the project's own scripts (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
+# layout to GDS and the hand-off views, every check of the sign-off command, then the project's own scripts
+# (SIGNOFF_FLAGS=--record writes runs/signoff.csv). The views come first, since the sign-off compares the committed ones with them.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_BUILD)/6_final.gds
+signoff: $(FLOW_BUILD)/6_final.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rmt || status=1; \
 	$(MAKE) own-checks || status=1; \

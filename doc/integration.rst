@@ -18,11 +18,50 @@ another source is named.
 Hand-off files
 --------------
 
-The hand-off views are written by ``make views`` into ``build/views/`` and
-``views/``: the layout (GDS), the abstract (LEF), the timing models (Liberty),
-the netlists, the parasitics (SPEF) and the constraints (SDC) of both modes.
-They are taken from the routed database of the flow and from the constraints
-``constraints/rmt_func.sdc`` and ``constraints/rmt_shift.sdc``.
+The hand-off views are written by ``make views`` from the final database of
+the flow, and ``make signoff`` builds them before the sign-off judges the
+block. The abstract and the timing models are committed under ``views/``, and
+the sign-off checks that the committed files equal the ones just built. The
+other views are left in ``build/views/`` of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - File
+     - Committed
+     - Content
+   * - ``rmt.gds``
+     - no
+     - the layout stream that the sign-off judged, unchanged
+   * - ``rmt.lef``
+     - yes
+     - the abstract: outline, signal pins on M4 and M5, supply pins on M9,
+       obstructions on M1 to M9 except at the pins and inside the reserved M7
+       bands
+   * - ``rmt_ss.lib``, ``rmt_tt.lib``, ``rmt_ff.lib``
+     - yes
+     - timing models of mode ``func`` at SS, TT and FF, each written in a tool
+       session of its own, with the pin capacitances and the block's leakage
+       at that corner
+   * - ``rmt.v``, ``rmt_pg.v``
+     - no
+     - the final netlist, without and with supply pins
+   * - ``rmt.spef``
+     - no
+     - parasitics of every routed net
+   * - ``rmt_func.sdc``, ``rmt_shift.sdc``
+     - no
+     - the constraints of each mode as the tools read them, with every value
+       written out
+
+The kit's extraction rules hold one RC corner, so ``rmt.spef`` serves the SS,
+TT and FF timing alike. The timing models take the clock pins without a
+driving cell, because the model would otherwise count the driver's delay into
+every arc. The chip's own clock driver and its wire are therefore timed at the
+chip level. The leakage in each model is the total of the block at that corner
+from the final database, the SRAMs' share taken from their typical-only view
+(see Estimates). The models hold no internal or switching power.
 
 The GDS holds each ``fakeram_256x64`` as an empty cell of that name, because
 the kit's SRAM has no layout. The memory's own layout must be merged in for

@@ -121,5 +121,8 @@ $(views_dir)/rmt.lef $(views_dir)/rmt.v $(views_dir)/rmt_pg.v $(views_dir)/rmt.s
 $(views_dir)/rmt_%.sdc: $(views_dir)/rmt.spef flow/views_sdc.tcl constraints/rmt_%.sdc
 	VIEWS_MODE=$* $(views_openroad) flow/views_sdc.tcl > $(views_dir)/sdc_$*.log 2>&1 || (tail -40 $(views_dir)/sdc_$*.log; exit 1)
 
-$(views_dir)/rmt_%.lib: $(views_dir)/rmt_func.sdc flow/views_model.tcl
-	VIEWS_CORNER=$* $(views_openroad) flow/views_model.tcl > $(views_dir)/model_$*.log 2>&1 || (tail -40 $(views_dir)/model_$*.log; exit 1)
+$(views_dir)/rmt_%_slews.sdc: $(views_dir)/rmt_func.sdc flow/views_model.tcl
+	VIEWS_CORNER=$* VIEWS_STEP=slews $(views_openroad) flow/views_model.tcl > $(views_dir)/slews_$*.log 2>&1 || (tail -40 $(views_dir)/slews_$*.log; exit 1)
+
+$(views_dir)/rmt_%.lib: $(views_dir)/rmt_%_slews.sdc $(views_dir)/rmt_func.sdc flow/views_model.tcl
+	VIEWS_CORNER=$* VIEWS_STEP=model $(views_openroad) flow/views_model.tcl > $(views_dir)/model_$*.log 2>&1 || (tail -40 $(views_dir)/model_$*.log; exit 1)

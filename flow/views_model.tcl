@@ -1,6 +1,7 @@
 set build $::env(FLOW_BUILD)
 set views $::env(VIEWS)
 set corner $::env(VIEWS_CORNER)
+set step $::env(VIEWS_STEP)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 source $platform_dir/liberty_suppressions.tcl
@@ -17,24 +18,72 @@ read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 read_db $build/6_final.odb
 read_spef $views/rmt.spef
 
-# The clock ports lose their driving cell, because write_timing_model would add its delay to every arc.
 set source [open $views/rmt_func.sdc]
 set text [read $source]
 close $source
-set clock_ports [regexp -all -inline -line {^create_clock .*\[get_ports \{(\S+)\}\]} $text]
-set clock_ports [lmap {line port} $clock_ports {set port}]
-puts "model: clock ports without a driving cell: $clock_ports"
+set clock_ports {}
+foreach {line clock port} [regexp -all -inline -line {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]} $text] {
+  dict set clock_ports $clock $port
+}
+set driven [lmap {line port} [regexp -all -inline -line {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $text] {set port}]
+
+# The model keeps no driving cell and no output load, because the chip's own driver and load are added to its arcs.
+# Each input takes in their place the slew that the assumed driver gives it in the block. write_timing_model leaves
+# the derates out of its arcs, and the reset arcs written here leave them out too, so that the chip applies its own.
+if {$step eq "slews"} {
+  read_sdc $views/rmt_func.sdc
+  set slews [open $views/rmt_${corner}_slews.sdc w]
+  foreach port $driven {
+    if {$port in [dict values $clock_ports]} continue
+    foreach edge {rise fall} {
+      foreach bound {max min} {
+        set slew [get_property [get_ports $port] slew_${bound}_$edge]
+        puts $slews [format "set_input_transition -%s -%s %.4f \[get_ports {%s}\]" $edge $bound $slew $port]
+      }
+    }
+  }
+  close $slews
+  exit
+}
+
 set model_sdc [open $views/rmt_func_model_$corner.sdc w]
 foreach line [split $text "\n"] {
-  if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} continue
+  if {[regexp {^set_driving_cell |^set_load .*\[get_ports |^set_timing_derate } $line]} continue
   puts $model_sdc $line
 }
+set slews [open $views/rmt_${corner}_slews.sdc]
+puts $model_sdc [read $slews]
+close $slews
 close $model_sdc
 read_sdc $views/rmt_func_model_$corner.sdc
 file delete $views/rmt_func_model_$corner.sdc
 
 report_worst_slack -max
 report_worst_slack -min
+report_power
+# total leakage of the block at this corner, in watts
+set leakage [lindex [sta::design_power [sta::cmd_scene]] 2]
+puts "model: leakage [format %.4g $leakage] W"
+
+# The chip bounds each reset from its pin with set_max_delay -ignore_clock_latency, which cannot leave out the clock
+# latency hidden inside a setup arc. The reset pins' setup arcs are therefore the whole path from the pin to the
+# synchronizer plus its setup time, in ps, with no clock latency taken off.
+set reset_arcs {}
+foreach port {rst_n presetn} {
+  foreach edge {rise fall} {
+    foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      # ends at gates under case analysis have no clock and no arc in the model
+      if {[$path_end target_clk] eq "NULL"} continue
+      set clock_port [dict get $clock_ports [get_name [$path_end target_clk]]]
+      set value [expr {([$path_end data_arrival_time] + [$path_end margin]) * 1e12}]
+      set key [list $port $clock_port $edge]
+      if {![dict exists $reset_arcs $key] || $value > [dict get $reset_arcs $key]} {
+        dict set reset_arcs $key $value
+      }
+    }
+  }
+}
+
 write_timing_model -library_name rmt_$corner -cell_name rmt $views/rmt_$corner.lib
 
 set model [open $views/rmt_$corner.lib]
@@ -47,11 +96,49 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
   regsub "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}" $text "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }" text
 }
 
+# reset arcs without the capture latency
+foreach port {rst_n presetn} {
+  set start [string first "    pin(\"$port\") \{" $text]
+  set end [string first "\n    \}" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "model: no pin group for $port"
+  }
+  set groups [split [string map [list "      timing() \{" \x01] [string range $text $start $end]] \x01]
+  set rewritten [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    if {[regexp {related_pin : "(\S+)";\s*timing_type : setup_rising;} $group -> clock_port]} {
+      foreach edge {rise fall} {
+        set key [list $port $clock_port $edge]
+        if {![dict exists $reset_arcs $key]} {
+          error "model: no path from $port to the $clock_port domain at $edge"
+        }
+        if {![regsub "(${edge}_constraint\\(scalar\\) \\x7b\\s*values\\(\")\[-0-9.\]+" $group [format "\\1%.5f" [dict get $reset_arcs $key]] group]} {
+          error "model: no $edge constraint of $port to $clock_port"
+        }
+        puts "model: $port to $clock_port, $edge setup [format %.2f [dict get $reset_arcs $key]] ps"
+        dict unset reset_arcs $key
+      }
+    }
+    append rewritten "      timing() \{" $group
+  }
+  set text [string replace $text $start $end $rewritten]
+}
+if {[dict size $reset_arcs] > 0} {
+  error "model: reset paths without an arc: [dict keys $reset_arcs]"
+}
+
 # the cell area is the outline, not the sum of the cells inside it
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set outline_area [format %.3f [expr {[$block dbuToMicrons [$die dx]] * [$block dbuToMicrons [$die dy]]}]]
-regsub {(\n    area : )[0-9.]+} $text "\\1$outline_area" text
+# write_timing_model gives no leakage, and leaves the area without its semicolon
+set leakage_pw [format %.1f [expr {$leakage * 1e12}]]
+if {![regexp {leakage_power_unit\s*:\s*1pW;} $text]} {
+  error "model: the leakage unit is not 1pW"
+}
+if {![regsub {\n    area : [0-9.]+ *;?\n} $text "\n    area : $outline_area;\n    cell_leakage_power : $leakage_pw;\n" text]} {
+  error "model: no area line in the written model"
+}
 
 set model [open $views/rmt_$corner.lib w]
 puts $model "/* generated by make views from the final database, $process corner, mode func */"

@@ -5,10 +5,11 @@ OWN_FINAL_ODB ?= $(FLOW_BUILD)/6_final.odb
 own_openroad = openroad -threads 4 -no_splash -exit
 own_faults = $(OWN_BUILD)/faults
 
-.PHONY: own-checks x-after-reset utilization slvt-share m7-bands scan-shift
+.PHONY: own-checks x-after-reset utilization slvt-share m7-bands scan-shift views-check
 .PHONY: own-faults own-fault-x-after-reset own-fault-utilization own-fault-slvt-share own-fault-m7-bands own-fault-scan-shift
+.PHONY: own-fault-views-pin-order own-fault-views-m7-band own-fault-views-liberty
 
-own-checks: x-after-reset utilization slvt-share m7-bands scan-shift
+own-checks: x-after-reset utilization slvt-share m7-bands scan-shift views-check
 
 x-after-reset:
 	sh scripts/x_after_reset.sh $(OWN_BUILD)/x_after_reset
@@ -24,6 +25,32 @@ m7-bands: $(OWN_FINAL_ODB)
 
 scan-shift: $(OWN_FINAL_ODB)
 	sh scripts/scan_shift.sh $(OWN_BUILD)/scan_shift $<
+
+# hand-off views: the abstract against the pin plan and the M7 bands, each corner's model against flat timing
+VIEWS ?= $(BUILD)/views
+views_check_dir = $(OWN_BUILD)/views_check
+views_check_corners = ss tt ff
+views_check = VIEWS=$(VIEWS) FINAL_ODB=$(OWN_FINAL_ODB) FINAL_SPEF=$(FLOW_BUILD)/6_final.spef $(own_openroad) scripts/views_check.tcl
+
+# log name, settings
+# The tool's output stays in the log, and only the check's own lines are printed.
+define views_check_run
+( $(2) $(views_check) > $(views_check_dir)/$(1).log 2>&1; result=$$?; \
+  grep -E '^(PASS views_check|FAIL views_check|views_check):' $(views_check_dir)/$(1).log || tail -n 5 $(views_check_dir)/$(1).log; exit $$result )
+endef
+
+$(views_check_dir)/flat_%.txt: $(OWN_FINAL_ODB) $(VIEWS)/rmt_func.sdc scripts/views_check.tcl
+	@mkdir -p $(@D)
+	VIEWS_CHECK_STEP=flat CORNER=$* OUT=$(@D) $(views_check) > $(@D)/flat_$*.log 2>&1 || \
+	  (tail -n 5 $(@D)/flat_$*.log; echo "FAIL views_check: flat timing at corner $* did not finish"; exit 1)
+
+views-check: $(foreach corner,$(views_check_corners),$(views_check_dir)/flat_$(corner).txt $(VIEWS)/rmt_$(corner).lib) $(VIEWS)/rmt.lef
+	@status=0; \
+	$(call views_check_run,abstract,VIEWS_CHECK_STEP=abstract OUT=$(views_check_dir) LEF=$(VIEWS)/rmt.lef) || status=1; \
+	for corner in $(views_check_corners); do \
+	  $(call views_check_run,model_$$corner,VIEWS_CHECK_STEP=model OUT=$(views_check_dir) CORNER=$$corner LIB=$(VIEWS)/rmt_$$corner.lib) || status=1; \
+	done; \
+	exit $$status
 
 # Each check runs on a copy of its input with one planted fault, and must fail with its own FAIL line, since a crash is no catch.
 # check name, text that its FAIL line must hold, command
@@ -43,7 +70,8 @@ define own_fault_database
 	FAULT=$(1) ODB=$(2) OUT=$(own_faults)/$(1).odb $(own_openroad) scripts/own_faults.tcl > $(own_faults)/$(1)_build.log 2>&1
 endef
 
-own-faults: own-fault-x-after-reset own-fault-utilization own-fault-slvt-share own-fault-m7-bands own-fault-scan-shift
+own-faults: own-fault-x-after-reset own-fault-utilization own-fault-slvt-share own-fault-m7-bands own-fault-scan-shift \
+  own-fault-views-pin-order own-fault-views-m7-band own-fault-views-liberty
 	@echo "own-faults: every own check caught its fault"
 
 # the core reset synchronizer's input tied high, so the core domain is never reset
@@ -75,3 +103,24 @@ own-fault-m7-bands: $(OWN_FINAL_ODB)
 own-fault-scan-shift: $(OWN_FINAL_ODB)
 	$(call own_fault_database,scan_shift,$<)
 	$(call own_expect_failure,scan_shift,SCAN_SHIFT FAIL,sh scripts/scan_shift.sh $(own_faults)/scan_shift $(own_faults)/scan_shift.odb)
+
+# The three view faults share the check's log, so they run one after another.
+# chk0_data[0] and chk0_data[1] swapped in the abstract
+own-fault-views-pin-order: $(VIEWS)/rmt.lef $(OWN_FINAL_ODB)
+	mkdir -p $(own_faults)
+	perl -pe 's/\bchk0_data\[([01])\]/"chk0_data[" . (1 - $$1) . "]"/ge' $(VIEWS)/rmt.lef > $(own_faults)/views_pin_order.lef
+	$(call own_expect_failure,views_check,planned chk0_data,VIEWS_CHECK_STEP=abstract OUT=$(own_faults) LEF=$(own_faults)/views_pin_order.lef $(views_check))
+
+# an M7 obstruction in the abstract inside the first band
+own-fault-views-m7-band: $(VIEWS)/rmt.lef $(OWN_FINAL_ODB) | own-fault-views-pin-order
+	mkdir -p $(own_faults)
+	perl -pe 'print "     RECT  12.000 70.000 14.000 72.000 ;\n" if $$band; $$band = /^\s+LAYER M7 ;/' $(VIEWS)/rmt.lef > $(own_faults)/views_m7_band.lef
+	$(call own_expect_failure,views_check,enters the band,VIEWS_CHECK_STEP=abstract OUT=$(own_faults) LEF=$(own_faults)/views_m7_band.lef $(views_check))
+
+# 20 ps added to the rising setup arc of chk0_data[5] in the slow model
+own-fault-views-liberty: $(VIEWS)/rmt_ss.lib $(views_check_dir)/flat_ss.txt | own-fault-views-m7-band
+	mkdir -p $(own_faults)/views_check
+	cp $(views_check_dir)/flat_ss.txt $(views_check_dir)/reference_ss.txt $(own_faults)/views_check/
+	perl -0pe 's/(pin\("chk0_data\[5\]"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-0-9.]+)/$$1 . sprintf("%.5f", $$2 + 20)/se or die "no setup arc\n"' \
+	  $(VIEWS)/rmt_ss.lib > $(own_faults)/views_check/rmt_ss.lib
+	$(call own_expect_failure,views_check,input chk0_data.5. setup,VIEWS_CHECK_STEP=model OUT=$(own_faults)/views_check CORNER=ss LIB=$(own_faults)/views_check/rmt_ss.lib $(views_check))

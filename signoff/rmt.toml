@@ -13,6 +13,15 @@ gds = "$flow/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/rmt.lef"
+built = "build/views/rmt.lef"
+
+[[rebuilt]]
+committed = "views/rmt_*.lib"
+built = "build/views/rmt_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rmt_func.sdc"]
