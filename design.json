@@ -50,7 +50,9 @@
       "tb/rmt_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/reset_cases.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -61,7 +63,8 @@
       "+test=fills",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=reset_random +seed=3",
+      "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_cases",
       "+test=backpressure"
     ]
   },

@@ -1249,4 +1249,116 @@ prints ``FIGURE checks_per_cycle``, accepted checks per cycle over its
 steady-state window without slice conflicts, and gives the activity for power.
 The runs are ``test=workload``, ``test=random`` (seeds 1 and 2), ``test=ecc``,
 ``test=reassign``, ``test=fills``, ``test=core_reset``, ``test=apb_reset``,
-``test=reset_random`` and ``test=backpressure``.
+``test=reset_random`` (seed 3, from the simulator's random initial values),
+``test=reset_cases`` and ``test=backpressure``.
+
+The sign-off command runs the same list of plusargs on the synthesized and the
+final netlists, each from three random starts and from all ones.
+
+Test plan
+~~~~~~~~~
+
+Checks named in quotes are the testbench's failure messages, with the figures
+left out. ``judge``, ``release_commits`` and ``release_clusters`` are functions
+of the testbench package that every run calls at each verdict and each
+reassign response. Run B3 in the run records shows every row at RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 46 14
+
+   * - Rule
+     - Test
+     - Check
+     - Run
+   * - Verdict within 8 edges of acceptance for every port and slice pair,
+       without contention
+     - ``test=workload``
+     - One ``LATENCY`` line per pair, failing on "workload: no uncontended
+       check from port to slice" and "workload: worst uncontended latency
+       from port to slice, the bound is 8". Every run also fails on
+       "uncontended verdict latency on port, slice".
+     - B2, B3
+   * - No write under an old key allowed after a reassignment is accepted
+     - ``test=reassign``, ``test=core_reset``, and every other run with
+       reassignments
+     - ``judge``: "write under old key of page allowed, accepted after
+       reassignment". ``test=reassign`` offers the old and the new key on
+       every cycle of a reassignment, and ``test=core_reset`` offers the old
+       key across a reset in mid-reassignment and after the reissued command.
+     - B3
+   * - No page released before its flushes are acknowledged and its earlier
+       writes have committed
+     - ``test=reassign``, ``test=random``, ``test=reset_random``,
+       ``test=reset_cases``, ``test=backpressure``
+     - ``release_commits``: "page released before the commit of port tag" and
+       "page released while port tag has no verdict". ``release_clusters``:
+       "page released with no complete pass to cluster", "page released
+       during a pass to cluster", "page released before cluster finished its
+       requests", "page released while cluster still holds it" and "new owner
+       written by edge, before the pass requests that ended". ``test=reassign``
+       also fails on "R11: page released with one of two writes under a reused
+       tag uncommitted".
+     - B3
+   * - Each reset alone in mid-traffic: checks in flight, a reassignment in
+       its passes and an APB transfer in progress
+     - ``test=core_reset``, ``test=apb_reset``, ``test=reset_cases``
+       (``traffic`` cases)
+     - Core domain at every edge: "ready high during reset or
+       initialization", "verdict while the core is in reset", "valid output
+       while the core is in reset", "ready outputs risen by 264 edges after
+       the core reset", with ``judge`` on every verdict and "security
+       processor did not wait for the writes allowed before the reset". APB
+       domain: "apb_ready high while the APB side is in reset" and "apb_rdata,
+       apb_slverr while the APB side is in reset, expected zero". After an APB
+       reset alone the reassignment must complete under
+       ``release_commits`` and ``release_clusters``.
+     - B3
+   * - An access in the first cycle after each reset ends
+     - ``test=core_reset``, ``test=apb_reset``, ``test=reset_cases``
+       (``release`` cases)
+     - Every port offers a check from the release, which is accepted at the
+       first edge with ``chkN_ready`` high and judged against the lock by
+       ``judge``. An APB write is set up in the cycle in which the pin rises
+       and in each of the three cycles after it: "write set up while the APB
+       side saw the core in reset completed without slverr", "write abandoned
+       without an APB reset", "INJ_MASK_LO after the reset, expected". A read
+       is set up in the first cycle after both domains have left reset:
+       "read in the first cycle after the reset", "STATUS read in the first
+       cycle after the core reset".
+     - B3
+   * - Each reset at its minimum length of 20 ns, alone and both together
+     - ``test=reset_cases`` (``minimum`` cases, and every other case)
+     - Each pin is held low for exactly 20 ns, falling at five points of an
+       APB write, alone, both together and 9.3 ns apart, with checks in
+       flight. Every other directed case also holds its pins for 20 ns.
+       "the core reset did not take effect", "the APB reset did not take
+       effect", "INJ_MASK_LO after the reset, expected 00000000",
+       "status after the resume", and the domain checks above.
+     - B3
+   * - A reset from a random start state
+     - ``test=reset_random`` with ``+verilator+rand+reset+2``
+     - Random initial values in every flop and memory before the power-up
+       reset, then five resets of a random kind, length (20 to 23 ns) and skew
+       at random points of random traffic with register reads, under all the
+       checks above and ``check_counters``.
+     - B3
+   * - A reset in each cycle of an APB transfer between the clocks
+     - ``test=apb_reset``, ``test=reset_cases`` (``transfer`` cases)
+     - ``rst_n`` takes effect at each ``clk`` edge from the setup edge to the
+       completion, and ``presetn`` alone and both pins at each ``pclk`` edge
+       of the transfer: "no core reset took effect at clk edge of an APB
+       transfer", "no APB reset took effect at pclk edge of an APB
+       transfer", "no pair of resets took effect at pclk edge of an APB
+       transfer", with the outcome checks of the row above and "slverr
+       without a core reset".
+     - B3
+
+The directed reset cases are data in the ``tests/cases`` folder, one line each:
+the group, the pin (``core``, ``apb`` or ``both``), the time at which the pin
+falls relative to the setup edge of an APB write, the time it is held low, the
+delay of ``presetn`` after ``rst_n`` when both fall, and the traffic
+(``quiet``, ``checks``, or ``full`` with a reassignment in its passes). The
+fall of ``rst_n`` is rounded to a whole number of ``clk`` periods from the first
+``clk`` edge after the setup edge, plus 0.3 ns, so that a sweep in steps of one
+period moves the reset by exactly one ``clk`` edge of the transfer.

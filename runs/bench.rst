@@ -215,3 +215,153 @@ still names the bound of 8, since only the comparison was changed):
 With the bound of both checks set to 5, every uncontended verdict also failed
 the existing check (9618 failures, the first being "uncontended verdict
 latency 6 on port 0, slice 0 (accepted at 322)").
+
+Run B3: ``make bench`` and ``signoff run signoff/rmt.toml --only bench -j 4``
+on commit 18c6003 with the testbench changes below, which add
+``test=reset_cases`` and start ``test=reset_random`` from the simulator's random
+initial values (``+verilator+rand+reset+2 +verilator+seed+3``). The sign-off
+bench check passed all eleven runs (15 of 15 items, 545 s with the Verilator
+build, 4.1 s of simulation). ``make bench`` passed its ten runs.
+
+Before the change the reset rules of the specification were tested as follows,
+and each gap was closed by a group of directed cases in ``test=reset_cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Rule
+     - Before
+     - Added
+   * - Each reset alone in mid-traffic
+     - ``test=core_reset`` resets with checks in flight and, separately, in
+       mid-reassignment. ``test=apb_reset`` resets during one APB transfer
+       with no core traffic.
+     - ``traffic``: each reset alone with checks in flight, a reassignment in
+       its passes and an APB write, all at once.
+   * - Access in the first cycle after each reset
+     - Checks offered from the release of ``rst_n``, and a read set up once
+       both synchronizer models showed the reset over.
+     - ``release``: an APB write set up in the cycle in which each pin rises
+       and in each of the three cycles after it.
+   * - Minimum length, alone and together
+     - Pulses of 20.05 to 23.05 ns, never exactly 20 ns.
+     - ``minimum``: 20 ns at five fall times, alone, together and 9.3 ns
+       apart. Every new case holds its pins for 20 ns.
+   * - Random start state
+     - Random initial values only in the sign-off's gate-level runs.
+     - ``test=reset_random`` at RTL from random initial values.
+   * - Each cycle of an APB transfer
+     - The pin falls once in each ``pclk`` cycle, at offsets 5.1 ns apart.
+       The core side's part of the handshake lasts about four ``clk`` cycles
+       inside one ``pclk`` cycle, and its ``clk`` cycles were not swept.
+     - ``transfer``: ``rst_n`` at each of the 23 ``clk`` edges from setup
+       to completion, ``presetn`` alone and both pins at each ``pclk`` edge.
+       The run fails if an edge is missed.
+
+.. list-table:: Runs of B3 (sign-off build)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Run
+     - Simulated
+     - Wall
+     - Result
+   * - ``test=workload``
+     - 3 us
+     - 0.32 s
+     - pass
+   * - ``test=random`` seed 1
+     - 4 us
+     - 0.43 s
+     - pass
+   * - ``test=random`` seed 2
+     - 4 us
+     - 0.75 s
+     - pass
+   * - ``test=ecc``
+     - 27 us
+     - 0.79 s
+     - pass
+   * - ``test=reassign``
+     - 20 us
+     - 0.63 s
+     - pass
+   * - ``test=fills``
+     - 3 us
+     - 0.08 s
+     - pass
+   * - ``test=core_reset``
+     - 5 us
+     - 0.12 s
+     - pass
+   * - ``test=apb_reset``
+     - 6 us
+     - 0.12 s
+     - pass
+   * - ``test=reset_random`` seed 3, random initial values
+     - 4 us
+     - 0.21 s
+     - pass
+   * - ``test=reset_cases``
+     - 25 us
+     - 0.53 s
+     - pass
+   * - ``test=backpressure``
+     - 2 us
+     - 0.08 s
+     - pass
+
+The new run prints one line per case and a summary:
+
+::
+
+   transfer without a reset: 23 clk edges, 4 pclk edges from setup to completion
+   reset case 5: release core fall -27500 ps length 20000 ps skew 0 ps checks: clk cycle -27, pclk cycle -99, write done 1 slverr 1, then 00000000
+   reset case 6: release core fall -32500 ps length 20000 ps skew 0 ps checks: clk cycle -33, pclk cycle -99, write done 1 slverr 0, then 5a3af9f9
+   reset case 41: transfer core fall 3556 ps length 20000 ps skew 0 ps quiet: clk cycle 8, pclk cycle -99, write done 1 slverr 1, then 00000000
+   reset case 42: transfer core fall 4445 ps length 20000 ps skew 0 ps quiet: clk cycle 9, pclk cycle -99, write done 1 slverr 0, then 00000000
+   reset cases: 71 run, core resets at clk edges 0 to 23 and APB resets at pclk edges 1 to 4 of a transfer
+   checks accepted 4247, verdicts 4010 (allowed 3021, denied 330, missed 659), misses 272, fills 272
+
+All outcomes agree with the interface specification. A write set up in the
+cycle of the ``rst_n`` rise or the cycle after completes with ``apb_slverr``
+and leaves ``INJ_MASK_LO`` at zero, and one set up later completes normally and
+lands. A core reset that takes effect up to ``clk`` edge 8 of a write gives
+``apb_slverr``, and a later one lets the write complete, after which the
+register is back at zero. A write set up in the cycle of the ``presetn`` rise is
+not started by the requester, which is in that reset, and one set up in any of
+the three cycles after it completes normally. ``test=reset_random`` gives the
+same counts from random initial values as from zeros, since every flop and
+table word is reset or initialized before the first check. The value -99 marks
+a clock whose reset the case does not pulse.
+
+Each new check was seen to fail once. With a case file given by ``+cases=``
+without the ``rst_n`` case at 889 ps, the run failed with "no core reset took
+effect at clk edge 5 of an APB transfer"; without one ``presetn`` and one
+paired case it failed at ``pclk`` edges 4 and 2. A line holding ``rst_n`` for
+19 ns failed as not understood, and a missing and an empty file failed to open
+or gave no cases. In scratch copies of the testbench, each of the other checks
+had its expectation inverted under a plusarg of its own, and each failed, the
+first messages being:
+
+::
+
+   reset case 0 (traffic, core at 6300 ps): write set up while the APB side saw the core in reset completed without slverr
+   reset case 4 (release, core at -22500 ps): write set up while the APB side saw the core in reset did not complete
+   reset case 0 (traffic, core at 6300 ps): write abandoned without an APB reset
+   reset case 9 (release, apb at -27500 ps): slverr without a core reset
+   reset case 0 (traffic, core at 6300 ps): read in the first cycle after the reset done 1 slverr 0
+   reset case 0 (traffic, core at 6300 ps): INJ_MASK_LO 00000000 after the reset, expected ffffffff
+   reset case 9 (release, apb at -27500 ps): write completed but INJ_MASK_LO holds 5a35f6f6
+   reset case 2 (traffic, apb at 6300 ps): INJ_MASK_LO 5a3efdfd, neither a5c10202 nor 5a3efdfd
+   reset case 0 (traffic, core at 6300 ps): the core reset did not take effect
+   reset case 2 (traffic, apb at 6300 ps): the APB reset did not take effect
+   reset case 0 (traffic, core at 6300 ps): the reassignment did not start its passes
+
+Not run with this change: the sign-off's gate-level runs, mutants and
+coverage. At RTL the new run simulates 25 us, close to ``test=ecc``, so each
+gate-level start should take about 6 s at the speed of the last gate-level
+runs. ``scripts/bench.sh`` keeps its own list of runs, so ``make bench`` does
+not run ``test=reset_cases`` and runs ``test=reset_random`` from zeros. Both
+were run by hand with the binary that ``make bench`` built, and passed.

@@ -42,16 +42,13 @@ run() {
   fi
 }
 
-run +test=workload
-run +test=random +seed=1
-run +test=random +seed=2
-run +test=ecc
-run +test=reassign
-run +test=fills
-run +test=core_reset
-run +test=apb_reset
-run +test=reset_random +seed=3
-run +test=backpressure
+# the run list of design.json, one run a line
+runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+while read -r plusargs; do
+  run $plusargs
+done <<EOF
+$runs
+EOF
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -146,6 +146,7 @@ module rmt_tb;
   int ready_deadline;
   bit [5:0] ready_risen;
   int reset_edge;
+  realtime reset_time;
   int resets_seen;
   int reset_serial;
   bit sp_waits_commits;
@@ -515,6 +516,7 @@ module rmt_tb;
     int reissued;
     resets_seen++;
     reset_edge = edge_now;
+    reset_time = $realtime;
     foreach (ports[p]) begin
       foreach (ports[p].waiting[i])
         ports[p].tag_busy[ports[p].waiting[i].tag]--;
@@ -924,9 +926,15 @@ module rmt_tb;
   bit apb_busy;
   int apb_setup_edge;
   int apb_done_edge;
+  realtime apb_setup_time;
+  realtime apb_done_time;
+  realtime apb_reset_time;
+  int apb_resets_seen;
+  realtime pclk_edge_time;
 
   always @(posedge pclk) begin : apb_edge
     pedge++;
+    pclk_edge_time = $realtime;
     if (test_mode) begin
       prst_int = !presetn;
       core_int_p = !rst_n;
@@ -935,6 +943,10 @@ module rmt_tb;
       fail("apb_ready high while the APB side is in reset");
     if (prst_int)
       apb_judged = 1;
+    if (!test_mode && !prst_int && prst_sync1) begin
+      apb_reset_time = $realtime;
+      apb_resets_seen++;
+    end
     prst_int = prst_sync1;
     prst_sync1 = !presetn;
     core_int_p = core_sync1_p;
@@ -1019,6 +1031,7 @@ module rmt_tb;
     apb_wdata = wdata;
     @(posedge pclk);
     apb_setup_edge = edge_now;
+    apb_setup_time = $realtime;
     start_reset = resets_seen;
     core_reset_seen = core_int_p || core_sync1_p || !rst_n;
     #0.1;
@@ -1042,6 +1055,7 @@ module rmt_tb;
         error = apb_slverr;
         done = 1;
         apb_done_edge = edge_now;
+        apb_done_time = $realtime;
         break;
       end
       waited++;
@@ -2705,6 +2719,7 @@ module rmt_tb;
 
   task automatic test_reset_random();
     int kind;
+    string label;
     real skew;
     command_t command;
     random_setup();
@@ -2719,6 +2734,8 @@ module rmt_tb;
       wait_edges(random_range(20, 300));
       kind = random_range(0, 2);
       skew = real'(random_range(-12000, 12000)) / 1000.0;
+      label = kind == 0 ? "APB" : kind == 1 ? "core" : "both";
+      $display("reset round %0d: %s, skew %0.3f ns", round, label, skew);
       fork
         if (kind != 1) begin
           if (skew > 0)
@@ -2739,6 +2756,324 @@ module rmt_tb;
     apb_background = 0;
     wait_quiet(30000);
     check_counters("reset_random");
+  endtask
+
+  // directed reset cases, one line each in a case file
+  class reset_case_t;
+    string group;
+    string reset;
+    int fall_ps;
+    int length_ps;
+    int skew_ps;
+    string traffic;
+  endclass
+
+  reset_case_t reset_cases[$];
+  int core_cycle_hits[int];
+  int apb_cycle_hits[int];
+  int both_cycle_hits[int];
+  realtime core_rise_time;
+
+  task automatic read_reset_cases(string path);
+    int file;
+    int fields;
+    string line;
+    string group;
+    string reset;
+    string traffic;
+    int fall_ps;
+    int length_ps;
+    int skew_ps;
+    reset_case_t entry;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open the reset cases in %s", path));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      group = "";
+      fields = $sscanf(line, "%s %s %d %d %d %s", group, reset, fall_ps, length_ps, skew_ps, traffic);
+      if (fields <= 0 || group.len() == 0 || group.substr(0, 0) == "#")
+        continue;
+      if (fields != 6 || !(group == "traffic" || group == "release" || group == "minimum" || group == "transfer") ||
+          !(reset == "core" || reset == "apb" || reset == "both") ||
+          !(traffic == "quiet" || traffic == "checks" || traffic == "full") || length_ps < 20000) begin
+        fail($sformatf("reset case line not understood: %s", line));
+        continue;
+      end
+      entry = new;
+      entry.group = group;
+      entry.reset = reset;
+      entry.fall_ps = fall_ps;
+      entry.length_ps = length_ps;
+      entry.skew_ps = reset == "both" ? skew_ps : 0;
+      entry.traffic = traffic;
+      reset_cases.push_back(entry);
+    end
+    $fclose(file);
+    if (reset_cases.size() == 0)
+      fail($sformatf("no reset cases in %s", path));
+  endtask
+
+  // a pin edge within 30 ps of a clock edge would race the synchronizer models
+  function automatic bit near_clock_edge(realtime at);
+    realtime phase;
+    phase = at - core_edge_time;
+    phase = phase - core_period * $floor(phase / core_period);
+    if (phase < 0.03 || phase > core_period - 0.03)
+      return 1;
+    phase = at - pclk_edge_time;
+    phase = phase - 5.0 * $floor(phase / 5.0);
+    return phase < 0.03 || phase > 4.97;
+  endfunction
+
+  task automatic case_pins(reset_case_t entry, real core_at, real apb_at);
+    real length;
+    length = entry.length_ps / 1000.0;
+    fork
+      if (entry.reset != "apb") begin
+        #(core_at);
+        pulse_core(length);
+        core_rise_time = $realtime;
+      end
+      if (entry.reset != "core") begin
+        #(apb_at);
+        pulse_apb(length);
+      end
+    join
+  endtask
+
+  task automatic reset_case(int index, reset_case_t entry);
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] after_value;
+    bit error;
+    bit done;
+    bit core_reset_seen;
+    bit after_error;
+    bit after_done;
+    bit after_seen;
+    bit refused;
+    bit core_pulse;
+    bit apb_pulse;
+    int lead;
+    int waited;
+    int resets_before;
+    int apb_resets_before;
+    int core_cycle;
+    int apb_cycle;
+    real core_at;
+    real apb_at;
+    real first_at;
+    realtime setup_time;
+    realtime fall_time;
+    string name;
+    command_t command;
+
+    core_pulse = entry.reset != "apb";
+    apb_pulse = entry.reset != "core";
+    name = $sformatf("reset case %0d (%s, %s at %0d ps)", index, entry.group, entry.reset, entry.fall_ps);
+    value = 32'hA5C3_0000 ^ 32'(index * 32'h0001_0101);
+    write_reg(REG_INJ_MASK_LO, value);
+
+    // traffic in flight when the reset falls
+    if (entry.traffic == "full") begin
+      set_clusters(90, 20, 40, 0, 1);
+      command = make_command(OP_REASSIGN, make_page(index % 4, 120 + index % 64, 16'h0D00 + index),
+                             10'(random_range(1, 1023)));
+      send_command(command);
+      waited = 0;
+      while (waited < 2000 && (engine_active == null || engine_active.requested == 0)) begin
+        wait_edges(1);
+        waited++;
+      end
+      if (engine_active == null || engine_active.requested == 0)
+        fail({name, ": the reassignment did not start its passes"});
+    end
+    if (entry.traffic != "quiet")
+      gen_mode = 1;
+    if (core_pulse) begin
+      burst_page = pool[index % pool.size()];
+      burst_after_reset = 1;
+    end
+
+    // the last read leaves nonzero data that an APB reset must clear
+    read_reg(REG_ID, data);
+
+    // pin edges placed against the setup edge of one write
+    core_at = entry.fall_ps / 1000.0;
+    apb_at = (entry.reset == "both" ? entry.fall_ps + entry.skew_ps : entry.fall_ps) / 1000.0;
+    first_at = core_pulse && (!apb_pulse || core_at < apb_at) ? core_at : apb_at;
+    lead = 2;
+    while (lead * 5.0 + first_at < 1.0)
+      lead++;
+    resets_before = resets_seen;
+    apb_resets_before = apb_resets_seen;
+    @(posedge pclk);
+    setup_time = $realtime + lead * 5.0;
+
+    // rst_n falls a whole number of clk periods from the first clk edge after
+    // the setup edge, plus 0.3 ns, so that a sweep in steps of one period
+    // moves the reset by exactly one clk edge of the transfer
+    if (core_pulse) begin
+      fall_time = core_edge_time + core_period * ($floor((setup_time - core_edge_time) / core_period) + 1.0);
+      fall_time += core_period * $floor(core_at / core_period + 0.5) + 0.3;
+      apb_at += fall_time - setup_time - core_at;
+      core_at = fall_time - setup_time;
+    end
+    first_at = setup_time - $realtime + (core_pulse && (!apb_pulse || core_at < apb_at) ? core_at : apb_at);
+    while ((core_pulse && (near_clock_edge(setup_time + core_at) ||
+                           near_clock_edge(setup_time + core_at + entry.length_ps / 1000.0))) ||
+           (apb_pulse && (near_clock_edge(setup_time + apb_at) ||
+                          near_clock_edge(setup_time + apb_at + entry.length_ps / 1000.0)))) begin
+      core_at += 0.05;
+      apb_at += 0.05;
+      first_at += 0.05;
+    end
+    fork
+      begin
+        repeat (lead - 1) @(posedge pclk);
+        apb_access(1, REG_INJ_MASK_LO, ~value, data, error, done, core_reset_seen, 1);
+      end
+      begin
+        repeat (lead - 1) @(posedge pclk);
+        #0.2;
+        refused = core_int_p && !prst_int;
+      end
+      begin
+        #(first_at);
+        case_pins(entry, core_at + setup_time - $realtime, apb_at + setup_time - $realtime);
+      end
+    join
+
+    // first cycle after both domains have left their resets
+    forever begin
+      @(posedge pclk);
+      #0.2;
+      if (!(prst_int || prst_sync1 || core_int_p || core_sync1_p || !presetn || !rst_n))
+        break;
+    end
+    apb_access(0, REG_INJ_MASK_LO, 0, after_value, after_error, after_done, after_seen, 1);
+
+    // outcome of the write
+    if (refused && done && !error)
+      fail({name, ": write set up while the APB side saw the core in reset completed without slverr"});
+    if (refused && !apb_pulse && !done)
+      fail({name, ": write set up while the APB side saw the core in reset did not complete"});
+    if (!apb_pulse && !done)
+      fail({name, ": write abandoned without an APB reset"});
+    if (done && error && !core_pulse)
+      fail({name, ": slverr without a core reset"});
+    if (!after_done || after_error)
+      fail($sformatf("%s: read in the first cycle after the reset done %0d slverr %0d", name, after_done,
+                     after_error));
+    if (core_pulse) begin
+      expected = done && !error && setup_time > core_rise_time ? ~value : 32'd0;
+      if (after_done && !after_error && after_value != expected)
+        fail($sformatf("%s: INJ_MASK_LO %08h after the reset, expected %08h", name, after_value, expected));
+    end else if (after_done && !after_error) begin
+      if (done && !error && after_value != ~value)
+        fail($sformatf("%s: write completed but INJ_MASK_LO holds %08h", name, after_value));
+      if (after_value != value && after_value != ~value)
+        fail($sformatf("%s: INJ_MASK_LO %08h, neither %08h nor %08h", name, after_value, value, ~value));
+    end
+
+    // cycle of the transfer in which each reset took effect
+    core_cycle = -99;
+    apb_cycle = -99;
+    if (core_pulse) begin
+      if (resets_seen == resets_before)
+        fail({name, ": the core reset did not take effect"});
+      else
+        core_cycle = int'($ceil((reset_time - setup_time) / core_period - 0.01));
+    end
+    if (apb_pulse) begin
+      if (apb_resets_seen == apb_resets_before)
+        fail({name, ": the APB reset did not take effect"});
+      else
+        apb_cycle = int'($floor((apb_reset_time - setup_time) / 5.0 + 0.5));
+    end
+    if (entry.group == "transfer") begin
+      if (entry.reset == "core")
+        core_cycle_hits[core_cycle]++;
+      else if (entry.reset == "apb")
+        apb_cycle_hits[apb_cycle]++;
+      else
+        both_cycle_hits[apb_cycle]++;
+    end
+    $display("reset case %0d: %s %s fall %0d ps length %0d ps skew %0d ps %s: clk cycle %0d, pclk cycle %0d, write done %0d slverr %0d, then %08h",
+             index, entry.group, entry.reset, entry.fall_ps, entry.length_ps, entry.skew_ps, entry.traffic,
+             core_cycle, apb_cycle, done, error, after_value);
+
+    // back to rest before the next case
+    gen_mode = 0;
+    if (core_pulse)
+      wait_ready();
+    wait_quiet();
+    burst_after_reset = 0;
+    set_clusters(100, 2, 6, 0, 1);
+    if (core_pulse)
+      expect_reg(REG_STATUS, 32'h1, 32'h7, {name, ": status after the resume"});
+  endtask
+
+  task automatic test_reset_cases();
+    string path;
+    bit [29:0] pages[$];
+    bit [31:0] data;
+    int core_edges;
+    int pclk_edges;
+    int length;
+    if (!$value$plusargs("cases=%s", path))
+      path = "tests/cases/reset_cases.txt";
+    read_reset_cases(path);
+    for (int k = 0; k < 8; k++)
+      pages.push_back(make_page(k % 4, 40 + k, 16'h0C00 + k));
+    fill_delay_min = 1;
+    fill_delay_max = 6;
+    grant_percent = 100;
+    install(pages);
+    pool = pages;
+    gen_percent = 40;
+    wrong_key_percent = 10;
+    commit_delay_min = 1;
+    commit_delay_max = 12;
+    clear_counters();
+
+    // length of an undisturbed transfer, in edges of each clock
+    core_edges = NEVER;
+    pclk_edges = NEVER;
+    for (int k = 0; k < 6; k++) begin
+      read_reg(REG_ID, data);
+      length = int'($ceil((apb_done_time - apb_setup_time) / core_period - 0.01));
+      if (length < core_edges)
+        core_edges = length;
+      length = int'($floor((apb_done_time - apb_setup_time) / 5.0 + 0.5));
+      if (length < pclk_edges)
+        pclk_edges = length;
+      repeat (k + 1) @(posedge pclk);
+    end
+    $display("transfer without a reset: %0d clk edges, %0d pclk edges from setup to completion", core_edges,
+             pclk_edges);
+
+    foreach (reset_cases[i])
+      reset_case(i, reset_cases[i]);
+
+    // a reset took effect in every cycle of the transfer
+    for (int k = 0; k <= core_edges; k++)
+      if (!core_cycle_hits.exists(k))
+        fail($sformatf("no core reset took effect at clk edge %0d of an APB transfer", k));
+    for (int k = 1; k <= pclk_edges; k++) begin
+      if (!apb_cycle_hits.exists(k))
+        fail($sformatf("no APB reset took effect at pclk edge %0d of an APB transfer", k));
+      if (!both_cycle_hits.exists(k))
+        fail($sformatf("no pair of resets took effect at pclk edge %0d of an APB transfer", k));
+    end
+    $display("reset cases: %0d run, core resets at clk edges 0 to %0d and APB resets at pclk edges 1 to %0d of a transfer",
+             reset_cases.size(), core_edges, pclk_edges);
+    check_counters("reset_cases");
   endtask
 
   task automatic test_backpressure();
@@ -2900,6 +3235,13 @@ module rmt_tb;
     apb_completions = 0;
     apb_setup_edge = 0;
     apb_done_edge = 0;
+    apb_setup_time = 0;
+    apb_done_time = 0;
+    apb_reset_time = 0;
+    apb_resets_seen = 0;
+    pclk_edge_time = 0;
+    reset_time = 0;
+    core_rise_time = 0;
     engine_seen = '{default: '0};
     engine_last_kind = 0;
     engine_reads = '{default: 0};
@@ -2933,6 +3275,7 @@ module rmt_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_random": test_reset_random();
+      "reset_cases": test_reset_cases();
       "backpressure": test_backpressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2971,6 +3314,7 @@ module rmt_tb;
       name = "workload";
     case (name)
       "apb_reset": limit_ns = 40000;
+      "reset_cases": limit_ns = 60000;
       default: limit_ns = 30000;
     endcase
     #(limit_ns * 1.0);
