@@ -63,6 +63,36 @@ chip level. The leakage in each model is the total of the block at that corner
 from the final database, the SRAMs' share taken from their typical-only view
 (see Estimates). The models hold no internal or switching power.
 
+Each model input carries its setup and hold arcs at the slew that a
+``BUFx4_ASAP7_75t_R`` gives it in the block, and each output its
+clock-to-output without load, so the chip's own driver and load are added at
+the chip level. The arcs hold no derates, and the chip applies its own. The
+setup arcs of ``rst_n`` and ``presetn`` hold the whole path from the pin to
+the synchronizer with its setup time and no clock latency, because the chip
+bounds these pins with ``set_max_delay -ignore_clock_latency`` as the block
+does (see Resets).
+
+The project's own check of the views reads each model in a one-cell top and
+compares every port's setup and hold slack with flat timing of the routed
+block under the same constraints. Two differences remain, listed in the
+project's README:
+
+- Four inputs have a long wire inside the block between the pin and their
+  input buffer, which the placer moved towards the loads: ``fab_req_ready[5]``
+  (about 140 um), ``fill_data[44]``, ``fill_data[47]`` and ``fill_data[49]``
+  (about 80 um). The model lumps that wire into the pin capacitance, so the
+  chip's driver sees a larger load than in the block. Their setup slack reads
+  up to 18.5 ps low and their hold slack up to 18.0 ps high at SS (8.9 ps at
+  FF). The chip must time the hold of these four pins with the block's
+  netlist and parasitics.
+- The valid and ready outputs are gated by the synchronized core reset, and
+  the model keeps one clock-to-output per output, the late one through that
+  gating. The early path from the output register is up to 217 ps shorter at
+  SS and 156 ps at FF (``cmd_rsp_valid``). The model is therefore pessimistic
+  for setup and optimistic for hold on these outputs, and the chip must time
+  their hold with the block's netlist and parasitics, or against the early
+  figures of the block's flat timing.
+
 The GDS holds each ``fakeram_256x64`` as an empty cell of that name, because
 the kit's SRAM has no layout. The memory's own layout must be merged in for
 those 16 instances at the chip level.
