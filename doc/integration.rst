@@ -9,11 +9,12 @@ the north edge, the security processor, the table walker and APB on the west
 edge, and the tester on the east edge. What each pin carries, and the
 protocols and registers behind it, are given in the interface specification.
 
-Run S8 (commit a0f9efa) is the run of record. It ended in ``SIGNOFF PASS`` in
-the modes ``func`` and ``shift`` at the SS, TT and FF corners (run record Clean
-runs at freeze). Every position in this document was read from its routed
-database, and every measured figure comes from its sign-off report, unless
-another source is named.
+Release 1.0 (commit ef1f7e4, run S10) is the run of record. It ended in
+``SIGNOFF PASS`` in the modes ``func`` and ``shift`` at the SS, TT and FF
+corners under the release bars (run record Release 1.0). Every position in
+this document was read from its routed database, and every measured figure
+comes from its sign-off report, unless another source is named. Runs S8 and S9
+gave the same layout and figures.
 
 Hand-off files
 --------------
@@ -453,7 +454,7 @@ cross it. M7 is vertical, with 3,394 tracks over the die at x = 0.016 +
 0.064 k um. The block reserves 1,131 of them in eight bands of whole tracks,
 one centred in each eighth of the width. Each band runs over the whole die
 height, from y = 0 to 144.720 um, and is an M7 routing blockage in the block.
-The block has no M7 shape inside a band (the project's own check on run S8).
+The block has no M7 shape inside a band (the project's own check on run S10).
 Outside the bands M7 carries the block's own signal wires and one pair of
 supply straps midway between each two neighbouring bands, so chip buses
 must keep to the bands.
@@ -552,7 +553,7 @@ Below the mesh the grid has M7 strap pairs between the bands, M5 and M6
 straps at 5.4 um, and M1 and M2 follow-pins. The SRAMs take their supply on
 their M4 pins through the M5 straps over them.
 
-The static IR drop of run S8 is 13.9 mV on ``VDD`` and 14.3 mV on ``VSS``,
+The static IR drop of run S10 is 13.9 mV on ``VDD`` and 14.3 mV on ``VSS``,
 computed from the power at TT with ideal supplies at the 11 M9 pins of each
 net. Sign-off gives them as 1.98% and 2.04% of the typical supply of 0.70 V,
 against the specification's limit of 3% per rail. The chip's own drop to those
@@ -591,11 +592,11 @@ Clocks
      - setup, hold
      - 27 ps, 8 ps
      - 27 ps, 8 ps
-   * - mean arrival at the port registers, run S8
+   * - mean arrival at the port registers, run S10
      - SS, TT, FF
      - 393.3, 291.1, 233.6 ps
      - 70.0, 51.9, 41.9 ps
-   * - port-register skew, run S8
+   * - port-register skew, run S10
      - SS, against its limit
      - 35.4 ps of 44.5 ps
      - 2.1 ps of 250 ps
@@ -667,7 +668,7 @@ unchanged, delayed by the chain length.
 
    * - Chains
      - Clock
-     - Scan cells each, run S8
+     - Scan cells each, run S10
      - Cell driving ``scan_out``
    * - 0 to 10
      - ``clk``
@@ -682,8 +683,8 @@ unchanged, delayed by the chain length.
      - 86
      - ``BUFx2_ASAP7_75t_L``
 
-The 17 chains hold all 8,977 registers of run S8. A shift simulation of the
-final netlist of run S8 flushed every chain unchanged (the project's own
+The 17 chains hold all 8,977 registers of run S10. A shift simulation of the
+final netlist of run S10 flushed every chain unchanged (the project's own
 check).
 
 .. list-table::
@@ -770,7 +771,7 @@ timed again at the chip level.
 
 Input and output delays apply alike. The north budget is the tightest, so
 ``fab_ack`` goes straight into its register and ``fab_req_ready`` is used only
-by its own cluster's valid flop. Over the port paths of run S8 the worst output
+by its own cluster's valid flop. Over the port paths of run S10 the worst output
 setup slack is +65.4 ps at SS (``fab_req_valid[9]``), and the worst setup slack
 of the block, +8.5 ps, lies inside it.
 
@@ -793,7 +794,7 @@ allowed scoreboard entry of its port with its tag. The tracker sustains four
 checks per cycle when each commit follows its verdict by two cycles. A later
 commit holds its entry longer and lowers the rate, and ``chkN_ready`` falls
 when the port holds no reserved entry. The uncontended verdict latency is 6
-cycles for every port and slice (run S8), against the 8 to which the
+cycles for every port and slice (run S10), against the 8 to which the
 controllers' write pipeline is sized.
 
 .. list-table::
@@ -900,7 +901,7 @@ Estimates
 ---------
 
 The ``fakeram_256x64`` has a typical-only timing view and no layout, so the
-following figures of run S8 are estimates:
+following figures of run S10 are estimates:
 
 - the timing of every path that starts or ends at an SRAM pin, including the
   E3 read through the correction and the hold of the SRAM inputs. The
@@ -929,8 +930,9 @@ items. Those that bear on integration are these:
   markers unjudged in 16 rules that stock blocks break too.
 - Clock skew that the tree does not intend remains, 109 ps at SS over all
   registers on the flow's own extraction (specification, section Clock tree).
-- The flow's own SPEF leaves 35 gated clock nets unannotated (STA-1650).
-  Sign-off extracts every net itself.
+- The timing models differ from flat timing on four inputs and keep only the
+  late clock-to-output of the reset-gated valid and ready outputs (see
+  Hand-off files).
 
 The other open items concern verification (three surviving mutants and one
 protocol-model fault run that stops on another assertion than expected), the

@@ -1253,7 +1253,10 @@ The runs are ``test=workload``, ``test=random`` (seeds 1 and 2), ``test=ecc``,
 ``test=reset_cases`` and ``test=backpressure``.
 
 The sign-off command runs the same list of plusargs on the synthesized and the
-final netlists, each from three random starts and from all ones.
+final netlists, each from three random starts and from all ones. Run S10,
+release 1.0, passed every one of them on both netlists, so every row below
+also holds at gate level there, and its ``test=workload`` runs printed the
+same ``LATENCY`` lines on the final netlist as at RTL.
 
 Test plan
 ~~~~~~~~~

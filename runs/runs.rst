@@ -139,6 +139,26 @@ parasitics. A dash means that the stage was not reached.
      - 0
      - 9,678 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
      - Clean runs at freeze
+   * - S9
+     - 18c6003 (stages), cb05e56 (views and sign-off), fresh clone
+     - GDS, views and complete sign-off, ``SIGNOFF PASS`` with ``--record``
+     - +8.5
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 9,678 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
+     - Release 1.0
+   * - S10
+     - ef1f7e4, fresh clone
+     - GDS, views and complete sign-off with ``--release``
+     - +8.5
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 9,678 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
+     - Release 1.0
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).

@@ -11,41 +11,66 @@ sharer cluster, waits for the page's earlier writes to commit, and then writes
 the new owner. It is a flat ASAP7 block at 1.125 GHz (889 ps, SS 0.63 V
 100 C), signed off in the modes `func` and `shift`.
 
-![Routed layout, run S8](runs/pictures/final_small.png)
+![Routed layout, run S10](runs/pictures/final_small.png)
 
 RTL is frozen at commit 4fdcd12, with the outline of 217.188 x 144.720 um
-(`doc/plan.rst`, RTL freeze). Run S8 is the run of record: one `make signoff`
-from a fresh clone of commit a0f9efa with `build/` empty, pinned to 8 threads,
-which ended in `SIGNOFF PASS` in both modes at SS, TT and FF once signed with
-`SIGNOFF_FLAGS=--record` (its first sign-off failed only the `record` check,
-whose figures were still those of run S5). The project's own scripts passed
-on the same layout. `runs/signoff.csv` holds S8's figures, and
-`runs/clean_runs_at_freeze.rst` records S6 to S8. Bench, coverage and
-mutant figures come from the sign-off of S8.
+(`doc/plan.rst`, RTL freeze).
+
+## Release 1.0
+
+Release 1.0 is commit ef1f7e4. Run S10 started from a fresh clone of that
+commit with `build/` empty and ran `make signoff SIGNOFF_FLAGS=--release`,
+pinned to 8 threads: the flow to GDS, the hand-off views, every `signoff`
+check under the release bars, and the project's own scripts. The sign-off
+ended in `SIGNOFF PASS` in both modes at SS, TT and FF, with the committed
+views equal to the ones just built. The own scripts passed except the views
+check, which fails on four input ports (Open items). Every figure below comes
+from S10 unless another run is named, and `runs/release_1_0.rst` records S9,
+which built the committed views, and S10. Runs S8 and S9 gave the same
+figures.
+
+Closed in release 1.0: timing in both modes at every corner, port skew, clock
+and signal slew, IR drop, DRC and LVS on the judged windows, the bench at RTL
+and on both netlists, coverage and mutant bars, the outline, utilization, SLVT
+share and M7 bands, scan, the views with their abstract read back, and the
+integration notes (`doc/integration.rst`). Open: the items listed at the end.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Setup at SS, 889 ps, `func` | slack at least 0 | +8.5 ps | S8 (a0f9efa) |
-| Hold, every mode and corner | slack at least 0 | +3.7 ps (FF) | S8 (a0f9efa) |
-| `shift` mode, 10 ns | met | setup +7.15 ns, hold +3.7 ps | S8 (a0f9efa) |
-| Port skew at port registers | within 5% of the period (44.5 ps) | 35.4 ps | S8 (a0f9efa) |
-| Clock-pin slew at TT | at most 60 ps | 42.3 ps, with no register moved after routing | S8 (a0f9efa) |
-| Slew and capacitance | within Liberty's limits | no pin over; worst slew 297 ps of 320 | S8 (a0f9efa) |
-| Throughput without slice conflicts | 4 checks per cycle | 4.000 | S8 (a0f9efa) |
-| Verdict latency, uncontended | at most 8 cycles | 6 | S8 (a0f9efa) |
+| Setup at SS, 889 ps, `func` | slack at least 0 | +8.5 ps | S10 (ef1f7e4) |
+| Hold, every mode and corner | slack at least 0 | +3.7 ps (FF) | S10 (ef1f7e4) |
+| `shift` mode, 10 ns | met | setup +7.15 ns, hold +3.7 ps | S10 (ef1f7e4) |
+| Port skew at port registers | within 5% of the period (44.5 ps) | 35.4 ps | S10 (ef1f7e4) |
+| Clock-pin slew at TT | at most 60 ps | 42.3 ps, with no register moved after routing | S10 (ef1f7e4) |
+| Slew and capacitance | within Liberty's limits | no pin over; worst slew 297 ps of 320 | S10 (ef1f7e4) |
+| Throughput without slice conflicts | 4 checks per cycle | 4.000 | S10 (ef1f7e4) |
+| Verdict latency, uncontended | at most 8 cycles | 6 for each of the 16 port and slice pairs, at RTL and on the final netlist from four starts (table in `runs/release_1_0.rst`) | S10 (ef1f7e4) |
 | Scoreboard depth | 24 to 48 | 44 (the least for full rate) | P1 (fc36a88) |
-| Standard cells | about 48,000 (estimate) | 58,484 synthesized, 68,914 placed with the tree, repair and scan | S8 (a0f9efa) |
-| Outline | rectangle 1.5:1 | 217.188 x 144.720 um (1.501), frozen | S8 (a0f9efa) |
-| Utilization after 1.5 um halos | 52% | 52.47% at the floorplan | S8 (a0f9efa) |
-| SLVT share | at most 32% | 18.32% | S8 (a0f9efa) |
-| M7 reserved for chip buses | one third of the tracks | 8 bands, no block shape inside | S8 (a0f9efa) |
-| Static IR drop | at most 3% per rail | 2.04% (VSS), 1.98% (VDD) | S8 (a0f9efa) |
-| Power, workload | reported | 82.7 mW at TT, 2.27 mW of it leakage | S8 (a0f9efa) |
-| DRC, LVS | clean | 0 violations, LVS clean | S8 (a0f9efa) |
-| Gate-level simulation | passes from random and all-ones starts | 20 of 20 runs | S8 (a0f9efa) |
-| RTL against the final netlist | equal | outputs 229 of 229 proved; 9,271 of 9,275 register next states proved, the other 4 with no difference in 64 random runs of 20,000 cycles | S8 (a0f9efa) |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | S8 (a0f9efa) |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | S8 (a0f9efa) |
+| Standard cells | about 48,000 (estimate) | 58,484 synthesized, 68,914 placed with the tree, repair and scan | S10 (ef1f7e4) |
+| Outline | rectangle 1.5:1 | 217.188 x 144.720 um (1.501), frozen | S10 (ef1f7e4) |
+| Utilization after 1.5 um halos | 52% | 52.47% at the floorplan | S10 (ef1f7e4) |
+| SLVT share | at most 32% | 18.32% | S10 (ef1f7e4) |
+| M7 reserved for chip buses | one third of the tracks | 8 bands, no block shape inside | S10 (ef1f7e4) |
+| Static IR drop | at most 3% per rail | 2.04% (VSS), 1.98% (VDD) | S10 (ef1f7e4) |
+| Power, workload | reported | 82.7 mW at TT, 2.27 mW of it leakage | S10 (ef1f7e4) |
+| DRC, LVS | clean | 0 violations, LVS clean | S10 (ef1f7e4) |
+| Gate-level simulation | passes from random and all-ones starts | the 11 bench runs from three random starts and all ones, on both netlists: 22 of 22 items | S10 (ef1f7e4) |
+| RTL against the final netlist | equal | outputs 229 of 229 proved; 9,271 of 9,275 register next states proved, the other 4 with no difference in 64 random runs of 20,000 cycles | S10 (ef1f7e4) |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | S10 (ef1f7e4) |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | S10 (ef1f7e4) |
+| Hand-off views | abstract, models at SS, TT, FF | built by `make signoff`, equal to `views/`; abstract read back clean; models within 5 ps of flat timing on 1,164 of 1,172 port checks a corner | S10 (ef1f7e4) |
+
+Worst uncontended verdict latency in edges from acceptance, for each memory
+port and table slice, from the `test=workload` runs of S10 on the final
+netlist (three random starts and all ones, each giving the same table; at
+least 512 uncontended checks per pair). The bound is 8.
+
+| Port | Slice 0 | Slice 1 | Slice 2 | Slice 3 |
+|---|---|---|---|---|
+| 0 | 6 | 6 | 6 | 6 |
+| 1 | 6 | 6 | 6 | 6 |
+| 2 | 6 | 6 | 6 | 6 |
+| 3 | 6 | 6 | 6 | 6 |
 
 ## Tools
 
@@ -84,19 +109,19 @@ package) for the protocol models, and ImageMagick for `make pictures`.
 ## Open items
 
 - The `rtl` check proves every output and 9,271 of 9,275 register next
-  states (run S8, commit a0f9efa). The four left are bits 1 to 4 of `u_regs.increment` for the
+  states (run S10, commit ef1f7e4). The four left are bits 1 to 4 of `u_regs.increment` for the
   unexpected-acknowledgement counter, the population count of 24 events.
   Synthesis builds that count as an adder tree of another shape than the RTL's
   sum of six nibble counts, and the check's SAT step reaches its conflict limit
   before it can match them. They rest on 64 random runs of 20,000 cycles, which
   found no difference. This is not a full proof.
 - The DRC deck ran on 66 of the die's 330 windows, as `signoff` draws them
-  (run S8).
+  (run S10).
 - The limits name a planned size of 96,000 cells, twice the specification's
   estimate of about 48,000; it stands in `signoff/pending`. The design has
-  58,484 cells after synthesis (run S8), over the estimate, with its full function
+  58,484 cells after synthesis (run S10), over the estimate, with its full function
   (`doc/plan.rst`, Size by unit).
-- Mutants 13, 25 and 99 survive the bench in run S8, for the reasons in
+- Mutants 13, 25 and 99 survive the bench in run S10, for the reasons in
   `runs/bench.rst`.
 - `make model` fails on one fault run, `queued-fill-not-joined`, which stops
   on another ownership assertion than the one it expects (run Q1, commit
@@ -105,28 +130,35 @@ package) for the protocol models, and ImageMagick for `make pictures`.
   the split stage did not touch (runs S4 and S6). The fault lies in the
   router, so `flow/split.sh` runs the stage again with that net routed again.
 - Clock skew that the tree does not intend remains: sign-off reads 93.7 ps at
-  SS in run S8 (109 ps over all registers on the flow's own extraction), most
+  SS in run S10 (109 ps over all registers on the flow's own extraction), most
   of it in the quad band's gated leaves and the event
   counters (`doc/plan.rst`, Clock tree). A step that cut late upper nets in two
   lowered it by 4 ps but cost 20 ps of setup on run S6's placement, and was
-  left out. Port skew is 35.4 ps of the 44.5 ps allowed in S8 (S7: 25.0 ps),
+  left out. Port skew is 35.4 ps of the 44.5 ps allowed in S10 (S7: 25.0 ps),
   since moving late port registers a whole tree level up overshoots.
-- The swap stage's own report after its last swap read -927.6 ps in run S8,
-  which a fresh read of the same database and parasitics does not repeat
-  (+6.3 ps, and +8.5 ps at sign-off). The cause in that tool session is not
-  explained.
+- The swap stage's own report after its last swap read -927.6 ps in runs S8,
+  S9 and S10, which a fresh read of the same database and parasitics does not
+  repeat (+6.3 ps, and +8.5 ps at sign-off). S9 read every net's parasitics
+  and gave the same figure, so it does not come from the parasitics lost
+  before commit 18c6003. The cause in that tool session is not explained.
 - The own scripts stand in only where `signoff` measures nothing: the scan
   shift simulation, the four-state reset simulation, utilization after halos,
-  the SLVT share and the M7 bands. Flat timing across a hierarchy does not
+  the SLVT share, the M7 bands and the views read back. Flat timing across a hierarchy does not
   apply to this flat block, and the SDCs set no clock-path slew limit, so no
   clock-slew script applies.
-- The flow's SPEF, and the views' SPEF written from it, lose the parasitics of
-  the cloned clock-gate nets when read back (STA-1650 and STA-1648 on names
-  such as `clonenet_1_g_slice[0].u_slice/clk_e2`, 60 warnings a corner in run
-  S8). The clone's net name puts a prefix before a hierarchical path, so its
-  first path element names no instance and the reader cannot find the net.
-  Not yet fixed; sign-off extracts every net itself.
-- The views are not yet complete: one SPEF serves all corners, since the
-  platform's extraction rules hold one RC corner, the Liberty files carry no
-  leakage, and `make signoff` does not yet run `make views` or prove the
-  committed views equal the built ones. There is no release yet.
+- The views check fails on four inputs at every corner: `fab_req_ready[5]`,
+  `fill_data[44]`, `fill_data[47]` and `fill_data[49]` differ from flat timing
+  by up to 18.5 ps of setup and 18.0 ps of hold at SS (8.9 ps at FF, run
+  S10). Their input buffers stand 80 to 140 um from the pins, and the model
+  lumps that wire into the pin capacitance. The chip must time their hold from
+  the block's netlist and parasitics (`doc/integration.rst`, Hand-off files).
+- The timing models keep one clock-to-output per output, the late one. The
+  valid and ready outputs are gated by the synchronized core reset, and their
+  early clock-to-output is up to 216.8 ps shorter at SS (`cmd_rsp_valid`), so
+  the models are optimistic for hold there. The views check reports this
+  without judging it.
+- One SPEF serves every corner, since the kit's extraction rules hold one RC
+  corner, and the models carry leakage but no internal or switching power.
+- The three view items above stand in `signoff/pending` as the project's own
+  rows `views:check`, `views:hold` and `views:spef`, which `signoff` does not
+  judge.
