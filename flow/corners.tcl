@@ -2,7 +2,6 @@ set build $::env(FLOW_BUILD)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 source $platform_dir/liberty_suppressions.tcl
-source flow/names.tcl
 
 # slow and fast corners; the SRAM has one typical view, so it serves both
 define_corners slow fast

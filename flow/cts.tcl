@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/names.tcl
 read_db $build/3_1_scan_stitch.odb
 read_sdc constraints/rmt_func.sdc
 source $platform_dir/setRC.tcl

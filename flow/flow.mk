@@ -5,7 +5,7 @@ flow_pin = taskset -c 0-$(shell expr $(FLOW_CORES) - 1)
 flow_openroad = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(flow_pin) openroad -threads $(FLOW_CORES) -no_splash -exit
 orfs_results = $(FLOW_BUILD)/orfs/results/asap7/rmt/base
 
-flow_common = flow/setup.tcl flow/names.tcl constraints/rmt_func.sdc
+flow_common = flow/setup.tcl constraints/rmt_func.sdc
 
 # A stage runs again when the content of its inputs changes. Each .sha file is rewritten only when the hash differs, so make's date test sees only real changes.
 define update_hash
@@ -54,7 +54,7 @@ $(eval $(call flow_stage,2_6_pdn,$(FLOW_BUILD)/2_5_m7_reserve.odb,pdn))
 $(eval $(call flow_stage,2_floorplan,$(FLOW_BUILD)/2_6_pdn.odb,scan_swap))
 $(eval $(call flow_stage,3_place,$(FLOW_BUILD)/2_floorplan.odb,place))
 $(eval $(call flow_stage,3_1_scan_stitch,$(FLOW_BUILD)/3_place.odb,scan_stitch))
-$(eval $(call flow_stage,4_cts,$(FLOW_BUILD)/3_1_scan_stitch.odb,cts,flow/corners.tcl))
+$(eval $(call flow_stage,4_cts,$(FLOW_BUILD)/3_1_scan_stitch.odb,cts,flow/corners.tcl flow/names.tcl))
 $(eval $(call flow_stage,5_1_grt,$(FLOW_BUILD)/4_cts.odb,global_route,flow/corners.tcl))
 $(eval $(call flow_stage,5_route,$(FLOW_BUILD)/5_1_grt.odb,detail_route,flow/corners.tcl))
 # A routed database is extracted in a session of its own. Nets near their slew limit are split and routed again where their pins changed (5_2_split); the result is extracted again and mended by threshold-voltage swaps alone (5_3_eco).
@@ -121,8 +121,8 @@ $(views_dir)/rmt.lef $(views_dir)/rmt.v $(views_dir)/rmt_pg.v $(views_dir)/rmt.s
 $(views_dir)/rmt_%.sdc: $(views_dir)/rmt.spef flow/views_sdc.tcl constraints/rmt_%.sdc
 	VIEWS_MODE=$* $(views_openroad) flow/views_sdc.tcl > $(views_dir)/sdc_$*.log 2>&1 || (tail -40 $(views_dir)/sdc_$*.log; exit 1)
 
-$(views_dir)/rmt_%_slews.sdc: $(views_dir)/rmt_func.sdc flow/views_model.tcl
+$(views_dir)/rmt_%_slews.sdc: $(views_dir)/rmt_func.sdc flow/views_model.tcl flow/corner_libraries.tcl
 	VIEWS_CORNER=$* VIEWS_STEP=slews $(views_openroad) flow/views_model.tcl > $(views_dir)/slews_$*.log 2>&1 || (tail -40 $(views_dir)/slews_$*.log; exit 1)
 
-$(views_dir)/rmt_%.lib: $(views_dir)/rmt_%_slews.sdc $(views_dir)/rmt_func.sdc flow/views_model.tcl
+$(views_dir)/rmt_%.lib: $(views_dir)/rmt_%_slews.sdc $(views_dir)/rmt_func.sdc flow/views_model.tcl flow/corner_libraries.tcl
 	VIEWS_CORNER=$* VIEWS_STEP=model $(views_openroad) flow/views_model.tcl > $(views_dir)/model_$*.log 2>&1 || (tail -40 $(views_dir)/model_$*.log; exit 1)

@@ -72,5 +72,4 @@ report_tns -min
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-escape_stray_hierarchy
 write_db $build/5_1_grt.odb

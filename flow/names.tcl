@@ -1,7 +1,8 @@
-# The resizer names a cloned cell and its output net by putting a prefix before the original's name, hierarchy separators
-# included (clonenet_1_g_slice\[0\].u_slice/clk_e2). Such a path starts at no module instance, so the parasitics written
-# for the net are not found when the SPEF is read back. The separators of such names are escaped, as the tree builder
-# escapes them in its own names (clknet_0_g_slice\[0\].u_slice\/clk_e2), which keeps the name and makes it a top-level one.
+# The tree builder names a clock gate that it clones, and the gate's output net, by putting a prefix before the
+# original's name, hierarchy separators included (clonenet_1_g_slice\[0\].u_slice/clk_e2). Such a path starts at no
+# module instance, so the parasitics written for the net are not found when the SPEF is read back. The separators of
+# such names are escaped, as the tree builder escapes them in its own names (clknet_0_g_slice\[0\].u_slice\/clk_e2),
+# which keeps the name and makes it a top-level one.
 proc escape_stray_hierarchy {} {
   set block [ord::get_db_block]
   set scopes {}

@@ -46,7 +46,6 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-escape_stray_hierarchy
 write_db $build/3_place.odb
 
 # layout picture

@@ -185,5 +185,4 @@ repair_design
 detailed_placement
 check_placement -verbose
 
-escape_stray_hierarchy
 write_db $build/3_1_scan_stitch.odb

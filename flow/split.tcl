@@ -223,5 +223,4 @@ if {$count > 0} {
   }
 }
 
-escape_stray_hierarchy
 write_db $build/5_2_split.odb

@@ -2,18 +2,12 @@ set build $::env(FLOW_BUILD)
 set views $::env(VIEWS)
 set corner $::env(VIEWS_CORNER)
 set step $::env(VIEWS_STEP)
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-
-source $platform_dir/liberty_suppressions.tcl
+set process [string toupper $corner]
+set reset_ports {rst_n presetn}
 
 # one corner a session, since with several loaded every model takes the slow clock-to-output
-set process [string toupper $corner]
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*] 0]
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+source flow/corner_libraries.tcl
+read_corner_libraries $corner
 
 read_db $build/6_final.odb
 read_spef $views/rmt.spef
@@ -69,7 +63,7 @@ puts "model: leakage [format %.4g $leakage] W"
 # latency hidden inside a setup arc. The reset pins' setup arcs are therefore the whole path from the pin to the
 # synchronizer plus its setup time, in ps, with no clock latency taken off.
 set reset_arcs {}
-foreach port {rst_n presetn} {
+foreach port $reset_ports {
   foreach edge {rise fall} {
     foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
       # ends at gates under case analysis have no clock and no arc in the model
@@ -97,7 +91,7 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
 }
 
 # reset arcs without the capture latency
-foreach port {rst_n presetn} {
+foreach port $reset_ports {
   set start [string first "    pin(\"$port\") \{" $text]
   set end [string first "\n    \}" $text $start]
   if {$start < 0 || $end < 0} {

@@ -78,6 +78,13 @@ halos (52.47%), the SLVT share (18.32%), the M7 bands (no shape in a band) and
 the scan shift (17 chains), and the views check failed as in S9 (below), so
 ``make signoff`` ended with exit status 1 after the sign-off's pass.
 
+After the release, the renaming was kept to the tree stage, where the clones
+are made, and the models and the views check read the corner's libraries
+through one shared procedure. The tree stage rerun on S10's scan-stitched
+placement wrote a log equal to S10's line for line, the other stages had
+renamed nothing, and ``make views`` on S10's database rebuilt the abstract and
+the three models byte for byte.
+
 Views
 -----
 

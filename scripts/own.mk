@@ -39,7 +39,7 @@ define views_check_run
   grep -E '^(PASS views_check|FAIL views_check|views_check):' $(views_check_dir)/$(1).log || tail -n 5 $(views_check_dir)/$(1).log; exit $$result )
 endef
 
-$(views_check_dir)/flat_%.txt: $(OWN_FINAL_ODB) $(VIEWS)/rmt_func.sdc scripts/views_check.tcl
+$(views_check_dir)/flat_%.txt: $(OWN_FINAL_ODB) $(VIEWS)/rmt_func.sdc scripts/views_check.tcl flow/corner_libraries.tcl
 	@mkdir -p $(@D)
 	VIEWS_CHECK_STEP=flat CORNER=$* OUT=$(@D) $(views_check) > $(@D)/flat_$*.log 2>&1 || \
 	  (tail -n 5 $(@D)/flat_$*.log; echo "FAIL views_check: flat timing at corner $* did not finish"; exit 1)

@@ -4,6 +4,7 @@ set out $::env(OUT)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tolerance 5.0
 set failures 0
+source flow/corner_libraries.tcl
 
 proc fail {message} {
   global failures
@@ -53,18 +54,6 @@ proc expand {names width {loop {}}} {
     }
   }
   return $bits
-}
-
-proc read_corner_libraries {corner} {
-  global platform_dir
-  source $platform_dir/liberty_suppressions.tcl
-  set process [string toupper $corner]
-  foreach flavour {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*] 0]
-    }
-  }
-  read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 }
 
 proc clock_ports {text} {
