@@ -27,7 +27,10 @@ views equal to the ones just built. The own scripts passed except the views
 check, which fails on four input ports (Open items). Every figure below comes
 from S10 unless another run is named, and `runs/release_1_0.rst` records S9,
 which built the committed views, and S10. Runs S8 and S9 gave the same
-figures.
+figures. Commit 1f0dc26, after the release, moved the renaming of cloned
+clock-gate names into the tree stage alone and shared the library reading of
+the views; the tree stage and the views rebuilt from S10's databases came out
+unchanged.
 
 Closed in release 1.0: timing in both modes at every corner, port skew, clock
 and signal slew, IR drop, DRC and LVS on the judged windows, the bench at RTL
