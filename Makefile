@@ -26,19 +26,26 @@ model:
 
 include flow/flow.mk
 include scripts/own.mk
+include eco/eco.mk
 
 early: $(BUILD)/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/early
 
-ci: bench-signoff x-after-reset place early check-floorplan
+ci: bench-signoff eco1-bench-signoff eco1-proof x-after-reset place early check-floorplan
 
-# layout to GDS and the hand-off views, every check of the sign-off command, then the project's own scripts
-# (SIGNOFF_FLAGS=--record writes runs/signoff.csv). The views come first, since the sign-off compares the committed ones with them.
+# Release 1.0 to GDS with its views and sign-off, then ECO 1 on its final database with the ECO's views and sign-off, then the
+# project's own scripts on both layouts (SIGNOFF_FLAGS=--record writes runs/signoff.csv). Views come before each sign-off,
+# which compares the committed ones with them. Release 1.0's timing models are kept as they were released: their check runs
+# and is printed, but only the check of the ECO's models, which are the hand-off views, counts.
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_BUILD)/6_final.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rmt || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1 eco1-views || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory x-after-reset utilization slvt-share m7-bands scan-shift || status=1; \
+	$(MAKE) --no-print-directory views-check || echo "views-check of release 1.0's models: failed as recorded, not counted"; \
+	$(MAKE) --no-print-directory eco1-own-checks eco1-proof || status=1; \
 	exit $$status
 
 clean:

@@ -23,7 +23,8 @@ The hand-off views are written by ``make views`` from the final database of
 the flow, and ``make signoff`` builds them before the sign-off judges the
 block. The abstract and the timing models are committed under ``views/``, and
 the sign-off checks that the committed files equal the ones just built. The
-other views are left in ``build/views/`` of the run.
+other views are left in ``build/views/`` of the run, and the early libraries
+in ``build/views_min/``.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +46,10 @@ other views are left in ``build/views/`` of the run.
      - timing models of mode ``func`` at SS, TT and FF, each written in a tool
        session of its own, with the pin capacitances and the block's leakage
        at that corner
+   * - ``rmt_ss_min.lib``, ``rmt_tt_min.lib``, ``rmt_ff_min.lib``
+     - no
+     - early libraries of the same models, whose clock-to-output arcs hold
+       each output's early arrival, read as the min library of their corner
    * - ``rmt.v``, ``rmt_pg.v``
      - no
      - the final netlist, without and with supply pins
@@ -73,10 +78,21 @@ the synchronizer with its setup time and no clock latency, because the chip
 bounds these pins with ``set_max_delay -ignore_clock_latency`` as the block
 does (see Resets).
 
-The project's own check of the views reads each model in a one-cell top and
-compares every port's setup and hold slack with flat timing of the routed
-block under the same constraints. Two differences remain, listed in the
-project's README:
+A Liberty arc holds one delay, and the model keeps the late clock-to-output
+of each output. The early one is shorter on every output, because early
+timing takes the low end of each cell pin's capacitance range in the kit's
+libraries, so the clock tree and the output path switch faster. The early
+library of each corner equals the model except that each output's
+clock-to-output tables are moved down by its early arrival less its late one,
+rise and fall apart. The chip must read it as the corner's min library
+(``read_liberty -min`` in OpenSTA), since the model alone is optimistic for
+output hold, by 9 to 23 ps at SS on outputs without reset gating on run S10's
+database.
+
+The project's own check of the views reads each model, with its early library,
+in a one-cell top and compares every port's setup and hold slack with flat
+timing of the routed block under the same constraints. Every output agrees
+within 5 ps. Two differences remain, listed in the project's README:
 
 - Four inputs have a long wire inside the block between the pin and their
   input buffer, which the placer moved towards the loads: ``fab_req_ready[5]``
@@ -86,13 +102,12 @@ project's README:
   up to 18.5 ps low and their hold slack up to 18.0 ps high at SS (8.9 ps at
   FF). The chip must time the hold of these four pins with the block's
   netlist and parasitics.
-- The valid and ready outputs are gated by the synchronized core reset, and
-  the model keeps one clock-to-output per output, the late one through that
-  gating. The early path from the output register is up to 217 ps shorter at
-  SS and 156 ps at FF (``cmd_rsp_valid``). The model is therefore pessimistic
-  for setup and optimistic for hold on these outputs, and the chip must time
-  their hold with the block's netlist and parasitics, or against the early
-  figures of the block's flat timing.
+- The valid and ready outputs are gated by the synchronized core reset, so
+  their late path runs through that gating and their early path starts at the
+  output register. The early one is up to 217 ps shorter at SS and 156 ps at
+  FF (``cmd_rsp_valid``). The early library carries it, and a chip that reads
+  the model alone must time the hold of these outputs with the block's
+  netlist and parasitics.
 
 The GDS holds each ``fakeram_256x64`` as an empty cell of that name, because
 the kit's SRAM has no layout. The memory's own layout must be merged in for

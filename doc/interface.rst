@@ -19,8 +19,9 @@ receiving flop loads at edge X, and edges are counted in ``clk`` unless stated.
 
 A valid/ready pair transfers at a rising edge at which both are high. The
 sender raises valid at any time and holds valid and data stable until the
-transfer. The tracker's ready outputs are flops gated by the synchronized reset
-of their domain, so they do not depend on valid in the same cycle. The walker's
+transfer. The tracker's ready outputs come straight from flops, which are clear
+while their domain is in reset, so they do not depend on valid in the same
+cycle. The walker's
 ``miss_ready`` and the clusters' ``fab_req_ready`` may depend on valid. The
 tracker withdraws ``miss_valid`` or a ``fab_req_valid`` bit before its transfer
 only on a core reset.
@@ -772,15 +773,22 @@ Resets
 ------
 
 Each reset pin is synchronized, on assertion and on release, into every domain
-that it resets. Its effect starts at the second rising edge of that domain's
-clock after the pin falls and ends at the second rising edge after the pin
-rises. In hardware a synchronizer that resolves late adds one edge. With
-``test_mode`` high the synchronizers are bypassed.
+that it resets. A core reset (``rst_n`` in the ``clk`` domain) and an APB reset
+(``presetn``) take effect at the third rising edge of the domain's clock after
+the pin falls and end at the third rising edge after the pin rises. The APB
+side's view of the core reset follows ``rst_n`` at the second ``pclk`` edge. In
+hardware a synchronizer that resolves late adds one edge. With ``test_mode``
+high the synchronizers are bypassed.
 
 The valid, ready and APB completion outputs of each clock domain are defined
-from the third rising edge of its clock after its reset pin falls, with the
+from the fourth rising edge of its clock after its reset pin falls, with the
 clock running. Before that, at power up, they can be unknown. Data outputs are
 defined only while their valid is high.
+
+These outputs are flops. In ``test_mode`` they clear at the first clock edge
+at which the reset pin is low, one edge after the bypassed reset acts, so a
+ready or valid can stay high for one edge while its domain is held in reset.
+Test mode is not a functional mode.
 
 ``rst_n`` must be held low for at least 20 ns (4 ``pclk`` periods, 23 ``clk``
 periods), and ``presetn`` for at least 20 ns (4 ``pclk`` periods). The two can

@@ -331,10 +331,27 @@ Each reset pin is synchronized by an ``rmt_reset_sync`` (two flops, synchronous
 assertion and release) in each domain that it resets. ``rst_n`` has a copy in
 ``clk`` and one in ``pclk``, and ``presetn`` one in ``pclk``. All flops with a
 reset use a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one and both clocks run during reset. Ready outputs are flops ANDed with the
-inverse of their domain's synchronized reset. The held APB data in both
-directions has no reset, so a reset of one side cannot change a word that the
-other side is loading.
+one and both clocks run during reset. The held APB data in both directions has
+no reset, so a reset of one side cannot change a word that the other side is
+loading.
+
+The handshake outputs (``chkN_ready``, ``vrdN_valid``, ``cmd_ready``,
+``cmd_rsp_valid``, ``miss_valid``, ``fill_ready``, ``fab_req_valid`` and
+``apb_ready``) come straight from pin registers, so that each has one
+clock-to-output path. In the ``clk`` copy of ``rst_n`` and the ``pclk`` copy of
+``presetn`` a third flop (``rst_n_held``) follows the synchronizer and gives the
+domain reset. The synchronizer's second flop therefore holds the domain reset of
+the next cycle (``rst_early``). Each pin register loads the next value of the
+register behind its output and is cleared by ``rst_early`` as well as by the
+domain reset. With ``rst`` one edge behind ``rst_early``, the pin register holds
+``register & ~rst`` in every cycle: in the cycle in which the reset asserts,
+while it is held, in the first cycle after it ends and in mid-transfer. That is
+the value that the outputs of release 1.0 had as a register ANDed with the
+inverse of the reset. Relative to the pin, the reset acts one edge later than in
+release 1.0. The early term is taken from the second flop and not from the
+first, which can be metastable and feeds only the second. In the engine the
+registers behind ``cmd_ready`` and ``cmd_rsp_valid`` are read nowhere else, so
+they are the pin registers themselves.
 
 A core reset alone clears the scoreboard, the MSHR entries, the engine without
 a response, the fabric request flops and the counters. It then initializes
@@ -352,8 +369,9 @@ new transfer only once its synchronized acknowledge is low.
 The minimum reset length follows from the synchronizers. A change at a reset
 pin is certain to reach the synchronizer's output within three edges of its
 clock: one to the first sampling edge, one more if the first flop resolves
-late, and one through the second flop. The flops behind it then need one edge
-with the reset high. A pin held low for four periods of the slowest clock that
+late, and one through the second flop. The held flop adds one edge to
+assertion and release alike, so the reset keeps its length. The flops behind it
+then need one edge with the reset high. A pin held low for four periods of the slowest clock that
 it reaches therefore resets each flop at least once. Both pins reach
 ``pclk``, so both must be held low for 4 ``pclk`` periods, 20 ns. For ``rst_n``
 this is 23 ``clk`` periods, well beyond the 4 that the core alone needs.
@@ -366,11 +384,14 @@ acknowledge one edge later, about 3.6 ns. On a core reset the ``pclk`` copy
 rises within two ``pclk`` edges and the completer answers and drops its request
 one edge later, at most 15 ns after ``rst_n`` falls. The request has passed the
 core side's synchronizer about 1.8 ns after that, and the core cannot leave
-reset before ``rst_n`` has been low for 20 ns and two ``clk`` edges have passed,
-so the core does not see a stale request after its reset.
+reset before ``rst_n`` has been low for 20 ns and three ``clk`` edges have
+passed, so the core does not see a stale request after its reset.
 
 ``test_mode`` selects the raw reset pins in place of the synchronizers, so that
-the tester controls resets directly.
+the tester controls resets directly. ``rst_early`` stays on the synchronizer's
+second flop, a scan flop, so that scan sets the pin registers' early clear
+apart from the reset pin. In test mode a pin register clears at the first edge
+at which its reset pin is low, one edge after the domain's logic.
 
 Scan and clock gating
 ---------------------
@@ -806,7 +827,8 @@ outside delay.
      - 5000 - 2500 - 27 = 2473 ps
 
 The north budget is the tightest, so ``fab_ack`` goes straight into its
-register and ``fab_req_ready`` is used only by its own cluster's valid flop.
+register and ``fab_req_ready`` is used only by its own cluster's valid flop
+and that flop's pin register.
 The acknowledge gather over 24 clusters works on registered values.
 
 The E3 stage starts at the SRAM clock pin. The SRAM's clock-to-output is

@@ -3,7 +3,6 @@ FLOW_CORES ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 flow_pin = taskset -c 0-$(shell expr $(FLOW_CORES) - 1)
 flow_openroad = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(flow_pin) openroad -threads $(FLOW_CORES) -no_splash -exit
-orfs_results = $(FLOW_BUILD)/orfs/results/asap7/rmt/base
 
 flow_common = flow/setup.tcl constraints/rmt_func.sdc
 
@@ -25,16 +24,21 @@ route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/1_synth.sha: flow-hash-always
-	$(call update_hash,$(RTL_FILES) flow/config.mk flow/ecc_map.tcl flow/ecc_map.abc constraints/rmt_func.sdc)
-
+# flow folder, RTL files
 # The platform overwrites DONT_USE_CELLS, so the list from config.mk is handed over on the command line and expanded there.
-$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sha
-	rm -rf $(FLOW_BUILD)/orfs
-	$(flow_pin) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
-	  VERILOG_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$$(SYNTH_DONT_USE_CELLS)' synth
-	cp $(orfs_results)/1_synth.odb $(FLOW_BUILD)/1_synth.odb
-	cp $(orfs_results)/1_2_yosys.v $@
+define synth_rule
+$(1)/1_synth.sha: flow-hash-always
+	$$(call update_hash,$(2) flow/config.mk flow/ecc_map.tcl flow/ecc_map.abc constraints/rmt_func.sdc)
+
+$(1)/1_synth.v: $(1)/1_synth.sha
+	rm -rf $(1)/orfs
+	$$(flow_pin) $$(MAKE) -C $$(FLOW_HOME) DESIGN_CONFIG=$$(abspath flow/config.mk) WORK_HOME=$$(abspath $(1)/orfs) \
+	  VERILOG_FILES="$$(abspath $(2))" NUM_CORES=$$(FLOW_CORES) DONT_USE_CELLS='$$$$(SYNTH_DONT_USE_CELLS)' synth
+	cp $(1)/orfs/results/asap7/rmt/base/1_synth.odb $(1)/1_synth.odb
+	cp $(1)/orfs/results/asap7/rmt/base/1_2_yosys.v $$@
+endef
+
+$(eval $(call synth_rule,$(FLOW_BUILD),$(RTL_FILES)))
 
 # stage name, previous result, script, further inputs
 define flow_stage
@@ -73,20 +77,25 @@ $(eval $(call eco_stage,5_3_eco,5_2_split,eco))
 $(eval $(call flow_stage,6_final,$(FLOW_BUILD)/5_3_eco.odb,final,flow/corners.tcl))
 
 # The layer map's LEF paths count from the DEF's folder, so the technology file is written beside the DEF.
-klayout_tech = $(FLOW_BUILD)/klayout.lyt
 asap7_dir = $(FLOW_HOME)/platforms/asap7
-$(klayout_tech): $(FLOW_BUILD)/6_final.odb
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(asap7_dir)/KLayout/asap7.lyt --output $@ \
-	  --lef-files $(asap7_dir)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(asap7_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(asap7_dir)/lef/fakeram_256x64.lef \
-	  --reference-dir $(abspath $(FLOW_BUILD)) --map-files $(wildcard $(asap7_dir)/*.map)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(klayout_tech)
-	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' $(flow_pin) klayout -zz -rd design_name=rmt -rd in_def=6_final.def \
-	  -rd in_files="$(foreach vt,L R SL,$(asap7_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+# flow folder
+define gds_rule
+$(1)/klayout.lyt: $(1)/6_final.odb
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(asap7_dir)/KLayout/asap7.lyt --output $$@ \
+	  --lef-files $$(asap7_dir)/lef/asap7_tech_1x_201209.lef $$(foreach vt,L R SL,$$(asap7_dir)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) \
+	  $$(asap7_dir)/lef/fakeram_256x64.lef \
+	  --reference-dir $$(abspath $(1)) --map-files $$(wildcard $$(asap7_dir)/*.map)
+
+$(1)/6_final.gds: $(1)/6_final.odb $(1)/klayout.lyt
+	cd $(1) && GDS_ALLOW_EMPTY='fakeram.*' $$(flow_pin) klayout -zz -rd design_name=rmt -rd in_def=6_final.def \
+	  -rd in_files="$$(foreach vt,L R SL,$$(asap7_dir)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds)" \
 	  -rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > 6_final_gds.log 2>&1 || (tail -40 6_final_gds.log; exit 1)
-	@grep -q ERROR $(FLOW_BUILD)/6_final_gds.log && { grep ERROR $(FLOW_BUILD)/6_final_gds.log | head; exit 1; } || true
+	  -r $$(FLOW_HOME)/util/def2stream.py > 6_final_gds.log 2>&1 || (tail -40 6_final_gds.log; exit 1)
+	@grep -q ERROR $(1)/6_final_gds.log && { grep ERROR $(1)/6_final_gds.log | head; exit 1; } || true
+endef
+
+$(eval $(call gds_rule,$(FLOW_BUILD)))
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	PLACED_ODB=$(FLOW_BUILD)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -105,9 +114,12 @@ views_openroad = VIEWS=$(abspath $(views_dir)) $(flow_openroad)
 views_corners = ss tt ff
 views_modes = func shift
 
+# The early libraries stay out of views_dir, since the sign-off compares every model there with a committed one.
+views_min_dir = $(BUILD)/views_min
+
 .PHONY: views
 views: $(views_dir)/rmt.gds $(views_dir)/rmt.lef $(foreach corner,$(views_corners),$(views_dir)/rmt_$(corner).lib) \
-  $(foreach mode,$(views_modes),$(views_dir)/rmt_$(mode).sdc)
+  $(foreach mode,$(views_modes),$(views_dir)/rmt_$(mode).sdc) $(foreach corner,$(views_corners),$(views_min_dir)/rmt_$(corner)_min.lib)
 
 $(views_dir)/rmt.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -126,3 +138,8 @@ $(views_dir)/rmt_%_slews.sdc: $(views_dir)/rmt_func.sdc flow/views_model.tcl flo
 
 $(views_dir)/rmt_%.lib: $(views_dir)/rmt_%_slews.sdc $(views_dir)/rmt_func.sdc flow/views_model.tcl flow/corner_libraries.tcl
 	VIEWS_CORNER=$* VIEWS_STEP=model $(views_openroad) flow/views_model.tcl > $(views_dir)/model_$*.log 2>&1 || (tail -40 $(views_dir)/model_$*.log; exit 1)
+
+$(views_min_dir)/rmt_%_min.lib: $(views_dir)/rmt_%_slews.sdc $(views_dir)/rmt_func.sdc flow/views_model.tcl flow/corner_libraries.tcl
+	@mkdir -p $(@D)
+	VIEWS_CORNER=$* VIEWS_STEP=model VIEWS_OUTPUT_HOLD=1 VIEWS_MIN=$(abspath $(@D)) $(views_openroad) flow/views_model.tcl > $(@D)/model_$*.log 2>&1 || \
+	  (tail -40 $(@D)/model_$*.log; exit 1)

@@ -120,3 +120,35 @@ synthesized netlist named the MSHR page registers ``mshr_entry_page[0][0]`` to
 ``mshr_entry_page[1][111]``, two words of four entries, where the RTL has eight
 entries. Synthesis had turned each unpacked register array into a memory and
 merged its words. The register arrays are packed since then.
+
+Report after the swaps
+----------------------
+
+From run S8 to S10 the swap stage's own report after its swaps read a worst
+setup slack of -927.58 ps and a TNS of -2757.14 ps, while a fresh session on
+the saved database with the same SPEF read +6.34 ps and 0. The figure is the
+timer's, not a path's. Three swapped registers (``cm_tag[1]`` and
+``cm_tag[0]`` of port 0, ``cm_tag[2]`` of port 2, each from ``SDFHx1`` LVT to
+SLVT) kept a stored required time of 0 at their D pins::
+
+   stored slack -927.58 (required 0.00, arrival 927.58, fall) at g_port[0].u_port.cm_tag[1]$_DFF_P_/D
+   stored slack -915.42 (required 0.00, arrival 915.42, fall) at g_port[0].u_port.cm_tag[0]$_DFF_P_/D
+   stored slack -914.13 (required 0.00, arrival 914.13, fall) at g_port[2].u_port.cm_tag[2]$_DFF_P_/D
+
+``replace_cell`` marks the D pin's required time as invalid. A later slack
+query on a single pin (``get_property slack_max``, which the hold rounds use
+to keep setup reserve) computes required times only down to that pin's level,
+but takes every pending pin off the list. These D pins sit deeper and are
+never computed, so ``report_worst_slack`` and ``report_tns`` read their stored
+zero. The three add up to the reported TNS exactly. The same path reads
++289.10 ps of slack with ``report_checks``, and the stage's decisions, which
+come from path queries, were not affected: a replay made S10's 144 swaps.
+Parasitics and the incremental global route play no part (the same figures
+with ``global_route -start_incremental`` removed, and 878 unannotated drivers
+before and after, all of them balancing loads and unused pins).
+
+``sta::find_requireds`` before the report gives +6.34 ps and a TNS of 0, the
+fresh session's figures to 0.01 ps. The stage itself is frozen and keeps its
+report. The ECO script reads slack once, before its edits, and calls
+``sta::find_requireds`` first; the ECO's figures after its edits come from the
+final stage's own fresh session and from the sign-off.

@@ -2,17 +2,20 @@ FLOW_BUILD ?= build/flow
 OWN_BUILD ?= build/own
 OWN_FLOORPLAN_ODB ?= $(FLOW_BUILD)/2_floorplan.odb
 OWN_FINAL_ODB ?= $(FLOW_BUILD)/6_final.odb
+OWN_SOURCE_ROOT ?= .
+# the edge from which the interface specification defines the handshake outputs under reset
+OWN_DEFINED_EDGE ?= 3
 own_openroad = openroad -threads 4 -no_splash -exit
 own_faults = $(OWN_BUILD)/faults
 
 .PHONY: own-checks x-after-reset utilization slvt-share m7-bands scan-shift views-check
 .PHONY: own-faults own-fault-x-after-reset own-fault-utilization own-fault-slvt-share own-fault-m7-bands own-fault-scan-shift
-.PHONY: own-fault-views-pin-order own-fault-views-m7-band own-fault-views-liberty
+.PHONY: own-fault-views-pin-order own-fault-views-m7-band own-fault-views-liberty own-fault-views-output-hold
 
 own-checks: x-after-reset utilization slvt-share m7-bands scan-shift views-check
 
 x-after-reset:
-	sh scripts/x_after_reset.sh $(OWN_BUILD)/x_after_reset
+	DEFINED_EDGE=$(OWN_DEFINED_EDGE) sh scripts/x_after_reset.sh $(OWN_BUILD)/x_after_reset $(OWN_SOURCE_ROOT)
 
 utilization: $(OWN_FLOORPLAN_ODB)
 	ODB=$< $(own_openroad) scripts/utilization.tcl
@@ -27,7 +30,9 @@ scan-shift: $(OWN_FINAL_ODB)
 	sh scripts/scan_shift.sh $(OWN_BUILD)/scan_shift $<
 
 # hand-off views: the abstract against the pin plan and the M7 bands, each corner's model against flat timing
+# (VIEWS_MIN= checks the models without their early libraries)
 VIEWS ?= $(BUILD)/views
+VIEWS_MIN ?= $(BUILD)/views_min
 views_check_dir = $(OWN_BUILD)/views_check
 views_check_corners = ss tt ff
 views_check = VIEWS=$(VIEWS) FINAL_ODB=$(OWN_FINAL_ODB) FINAL_SPEF=$(FLOW_BUILD)/6_final.spef $(own_openroad) scripts/views_check.tcl
@@ -44,11 +49,13 @@ $(views_check_dir)/flat_%.txt: $(OWN_FINAL_ODB) $(VIEWS)/rmt_func.sdc scripts/vi
 	VIEWS_CHECK_STEP=flat CORNER=$* OUT=$(@D) $(views_check) > $(@D)/flat_$*.log 2>&1 || \
 	  (tail -n 5 $(@D)/flat_$*.log; echo "FAIL views_check: flat timing at corner $* did not finish"; exit 1)
 
-views-check: $(foreach corner,$(views_check_corners),$(views_check_dir)/flat_$(corner).txt $(VIEWS)/rmt_$(corner).lib) $(VIEWS)/rmt.lef
+views-check: $(foreach corner,$(views_check_corners),$(views_check_dir)/flat_$(corner).txt $(VIEWS)/rmt_$(corner).lib) $(VIEWS)/rmt.lef \
+  $(if $(VIEWS_MIN),$(foreach corner,$(views_check_corners),$(VIEWS_MIN)/rmt_$(corner)_min.lib))
 	@status=0; \
 	$(call views_check_run,abstract,VIEWS_CHECK_STEP=abstract OUT=$(views_check_dir) LEF=$(VIEWS)/rmt.lef) || status=1; \
 	for corner in $(views_check_corners); do \
-	  $(call views_check_run,model_$$corner,VIEWS_CHECK_STEP=model OUT=$(views_check_dir) CORNER=$$corner LIB=$(VIEWS)/rmt_$$corner.lib) || status=1; \
+	  $(call views_check_run,model_$$corner,VIEWS_CHECK_STEP=model OUT=$(views_check_dir) CORNER=$$corner LIB=$(VIEWS)/rmt_$$corner.lib \
+	    $(if $(VIEWS_MIN),LIB_MIN=$(VIEWS_MIN)/rmt_$${corner}_min.lib)) || status=1; \
 	done; \
 	exit $$status
 
@@ -58,7 +65,7 @@ define own_expect_failure
 	@if $(3) > $(own_faults)/$(1).log 2>&1; then \
 	  echo "FAIL own-faults: $(1) passed its bad input"; exit 1; \
 	elif grep -q '^FAIL $(1):.*$(2)' $(own_faults)/$(1).log; then \
-	  echo "caught by $(1): $$(grep -m 1 '^FAIL $(1):' $(own_faults)/$(1).log)"; \
+	  echo "caught by $(1): $$(grep -m 1 '^FAIL $(1):.*$(2)' $(own_faults)/$(1).log)"; \
 	else \
 	  tail -n 5 $(own_faults)/$(1).log; echo "FAIL own-faults: $(1) failed without its own FAIL line"; exit 1; \
 	fi
@@ -71,7 +78,7 @@ define own_fault_database
 endef
 
 own-faults: own-fault-x-after-reset own-fault-utilization own-fault-slvt-share own-fault-m7-bands own-fault-scan-shift \
-  own-fault-views-pin-order own-fault-views-m7-band own-fault-views-liberty
+  own-fault-views-pin-order own-fault-views-m7-band own-fault-views-liberty own-fault-views-output-hold
 	@echo "own-faults: every own check caught its fault"
 
 # the core reset synchronizer's input tied high, so the core domain is never reset
@@ -104,7 +111,7 @@ own-fault-scan-shift: $(OWN_FINAL_ODB)
 	$(call own_fault_database,scan_shift,$<)
 	$(call own_expect_failure,scan_shift,SCAN_SHIFT FAIL,sh scripts/scan_shift.sh $(own_faults)/scan_shift $(own_faults)/scan_shift.odb)
 
-# The three view faults share the check's log, so they run one after another.
+# The four view faults share the check's log, so they run one after another.
 # chk0_data[0] and chk0_data[1] swapped in the abstract
 own-fault-views-pin-order: $(VIEWS)/rmt.lef $(OWN_FINAL_ODB)
 	mkdir -p $(own_faults)
@@ -118,9 +125,19 @@ own-fault-views-m7-band: $(VIEWS)/rmt.lef $(OWN_FINAL_ODB) | own-fault-views-pin
 	$(call own_expect_failure,views_check,enters the band,VIEWS_CHECK_STEP=abstract OUT=$(own_faults) LEF=$(own_faults)/views_m7_band.lef $(views_check))
 
 # 20 ps added to the rising setup arc of chk0_data[5] in the slow model
-own-fault-views-liberty: $(VIEWS)/rmt_ss.lib $(views_check_dir)/flat_ss.txt | own-fault-views-m7-band
+own-fault-views-liberty: $(VIEWS)/rmt_ss.lib $(VIEWS_MIN)/rmt_ss_min.lib $(views_check_dir)/flat_ss.txt | own-fault-views-m7-band
 	mkdir -p $(own_faults)/views_check
 	cp $(views_check_dir)/flat_ss.txt $(views_check_dir)/reference_ss.txt $(own_faults)/views_check/
 	perl -0pe 's/(pin\("chk0_data\[5\]"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-0-9.]+)/$$1 . sprintf("%.5f", $$2 + 20)/se or die "no setup arc\n"' \
 	  $(VIEWS)/rmt_ss.lib > $(own_faults)/views_check/rmt_ss.lib
-	$(call own_expect_failure,views_check,input chk0_data.5. setup,VIEWS_CHECK_STEP=model OUT=$(own_faults)/views_check CORNER=ss LIB=$(own_faults)/views_check/rmt_ss.lib $(views_check))
+	$(call own_expect_failure,views_check,input chk0_data.5. setup,VIEWS_CHECK_STEP=model OUT=$(own_faults)/views_check CORNER=ss \
+	  LIB=$(own_faults)/views_check/rmt_ss.lib LIB_MIN=$(VIEWS_MIN)/rmt_ss_min.lib $(views_check))
+
+# 20 ps taken off both clock-to-output tables of vrd0_data[3] in the slow early library
+own-fault-views-output-hold: $(VIEWS)/rmt_ss.lib $(VIEWS_MIN)/rmt_ss_min.lib $(views_check_dir)/flat_ss.txt | own-fault-views-liberty
+	mkdir -p $(own_faults)/views_check
+	cp $(views_check_dir)/flat_ss.txt $(views_check_dir)/reference_ss.txt $(own_faults)/views_check/
+	perl -0pe 'for $$edge ("rise", "fall") { s/(pin\("vrd0_data\[3\]"\) \{.*?cell_$$edge\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)/$$1 . join(",", map { sprintf("%.5f", $$_ - 20) } split(",", $$2))/se or die "no cell_$$edge table\n" }' \
+	  $(VIEWS_MIN)/rmt_ss_min.lib > $(own_faults)/views_check/rmt_ss_min.lib
+	$(call own_expect_failure,views_check,output vrd0_data.3. hold,VIEWS_CHECK_STEP=model OUT=$(own_faults)/views_check CORNER=ss \
+	  LIB=$(VIEWS)/rmt_ss.lib LIB_MIN=$(own_faults)/views_check/rmt_ss_min.lib $(views_check))

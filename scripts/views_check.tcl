@@ -359,6 +359,12 @@ read_corner_libraries $corner
 if {[catch {read_liberty $library} message]} {
   stop "cannot read $library: $message"
 }
+# The model keeps the late clock-to-output alone, so the early library of the corner, when given, serves min analysis.
+if {[info exists ::env(LIB_MIN)] && $::env(LIB_MIN) ne ""} {
+  if {[catch {read_liberty -min $::env(LIB_MIN)} message]} {
+    stop "cannot read $::env(LIB_MIN): $message"
+  }
+}
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $views/rmt.lef
 set ports {}
@@ -397,10 +403,9 @@ set model {}
 foreach line [split [string trim [read_text $out/model_$corner.txt]] "\n"] {
   dict set model [lindex $line 0] [lrange $line 1 end]
 }
-# write_timing_model keeps the late clock-to-output only, so an output's hold slack is reported, not judged
 set compared 0
-set worst [dict create setup {0.0 -} hold {0.0 -} early {0.0 -}]
-set early_outputs 0
+set worst [dict create setup {0.0 -} {input hold} {0.0 -} {output hold} {0.0 -}]
+set over [dict create setup 0 {input hold} 0 {output hold} 0]
 foreach line [split [string trim [read_text $out/flat_$corner.txt]] "\n"] {
   lassign $line port direction flat_setup flat_hold
   if {![dict exists $model $port]} {
@@ -414,30 +419,23 @@ foreach line [split [string trim [read_text $out/flat_$corner.txt]] "\n"] {
       fail "$corner: $direction $port $check slack model $model_slack, flat $flat_slack"
       continue
     }
+    set kind [expr {$check eq "hold" ? "$direction hold" : $check}]
     set difference [expr {$model_slack - $flat_slack}]
-    if {$check eq "hold" && $direction eq "output"} {
-      if {abs($difference) > $tolerance} {
-        incr early_outputs
-      }
-      if {abs($difference) > abs([lindex [dict get $worst early] 0])} {
-        dict set worst early [list $difference $port]
-      }
-      continue
-    }
     incr compared
-    if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
-      dict set worst $check [list $difference $port]
+    if {abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+      dict set worst $kind [list $difference $port]
     }
     if {abs($difference) > $tolerance} {
+      dict incr over $kind
       fail [format "%s: %s %s %s slack model %.2f ps, flat %.2f ps, off by %.2f ps" $corner $direction $port $check $model_slack $flat_slack $difference]
     }
   }
 }
-set summary [format "%s: %d port checks, largest difference setup %.2f ps (%s), hold %.2f ps (%s)" $corner $compared \
-  {*}[dict get $worst setup] {*}[dict get $worst hold]]
+set summary [format "%s: %d port checks, largest difference setup %.2f ps (%s), input hold %.2f ps (%s), output hold %.2f ps (%s)" \
+  $corner $compared {*}[dict get $worst setup] {*}[dict get $worst {input hold}] {*}[dict get $worst {output hold}]]
 puts "views_check: $summary"
-puts [format "views_check: %s: %d outputs have an early clock-to-output more than %.0f ps below the model's single one, by up to %.2f ps (%s)" \
-  $corner $early_outputs $tolerance {*}[dict get $worst early]]
+puts [format "views_check: %s: over %.0f ps on setup %d, input hold %d, output hold %d" $corner $tolerance \
+  [dict get $over setup] [dict get $over {input hold}] [dict get $over {output hold}]]
 if {$failures} {
   exit 1
 }

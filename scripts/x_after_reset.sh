@@ -26,9 +26,9 @@ if [ $? -ne 0 ]; then
   fail "the RTL does not compile in Icarus"
 fi
 
-timeout 600 vvp -n "$build/x_after_reset.vvp" > "$build/x_after_reset.log" 2>&1
+timeout 600 vvp -n "$build/x_after_reset.vvp" +defined_edge="${DEFINED_EDGE:-3}" > "$build/x_after_reset.log" 2>&1
 code=$?
 grep '^x_after_reset:' "$build/x_after_reset.log"
 [ $code -eq 0 ] || fail "vvp exited with $code"
 grep -q '^X_AFTER_RESET PASS$' "$build/x_after_reset.log" || fail "a control output is unknown after reset"
-echo "PASS x_after_reset: no control output unknown after a 20 ns reset"
+echo "PASS x_after_reset: no control output unknown from edge ${DEFINED_EDGE:-3} of a 20 ns reset on"

@@ -116,10 +116,40 @@ module x_after_reset_tb;
     if ($isunknown(value)) begin
       unknowns++;
       if (unknowns <= REPORT_LIMIT) begin
-        $display("x_after_reset: %s = %b at %.3f ns, clk cycle %0d after reset", name, value, $realtime, cycle);
+        if (cycle < 0) begin
+          $display("x_after_reset: %s = %b at %.3f ns", name, value, $realtime);
+        end else begin
+          $display("x_after_reset: %s = %b at %.3f ns, clk cycle %0d after reset", name, value, $realtime, cycle);
+        end
       end
     end
   endtask
+
+  // The handshake outputs must be known from the rising edge that the interface specification gives, counted in
+  // each output's own clock from the reset pins' fall at time zero, while the resets are still held.
+  int defined_edge = 3;
+
+  initial begin
+    void'($value$plusargs("defined_edge=%d", defined_edge));
+    repeat (defined_edge) @(posedge clk);
+    while (!rst_n) begin
+      @(negedge clk);
+      if (rst_n) break;
+      probe("chk_ready during reset", 24'({chk0_ready, chk1_ready, chk2_ready, chk3_ready}), -1);
+      probe("vrd_valid during reset", 24'({vrd0_valid, vrd1_valid, vrd2_valid, vrd3_valid}), -1);
+      probe("fab_req_valid during reset", fab_req_valid, -1);
+      probe("cmd and walker during reset", 24'({cmd_ready, cmd_rsp_valid, miss_valid, fill_ready}), -1);
+    end
+  end
+
+  initial begin
+    repeat (defined_edge) @(posedge pclk);
+    while (!presetn) begin
+      @(negedge pclk);
+      if (presetn) break;
+      probe("apb_ready during reset", 24'(apb_ready), -1);
+    end
+  end
 
   initial begin
     // both resets together for their minimum length with both clocks running
@@ -150,8 +180,8 @@ module x_after_reset_tb;
       end
     end
 
-    $display("x_after_reset: %0d samples over %0d clk cycles, %0d unknown, chk0_ready rose in cycle %0d",
-             samples, CYCLES, unknowns, ready_cycle);
+    $display("x_after_reset: %0d samples over %0d clk cycles and the reset from edge %0d, %0d unknown, chk0_ready rose in cycle %0d",
+             samples, CYCLES, defined_edge, unknowns, ready_cycle);
     if (unknowns == 0) begin
       $display("X_AFTER_RESET PASS");
     end else begin

@@ -94,7 +94,7 @@ package) for the protocol models, and ImageMagick for `make pictures`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages; each is redone when the content of its inputs changes (`eco` is the split and threshold-voltage repair after routing) |
 | `make signoff` | the flow to GDS, the complete `signoff` run and the project's own scripts (about two hours on 8 cores); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make own-checks`, `make own-faults` | the project's own scripts, and each of them failing on a planted fault |
-| `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF abstract, Liberty at SS, TT and FF for `func`, netlists with and without supplies, SPEF and the SDC of each mode; `make signoff` runs it first, and the sign-off compares the committed `views/` with it |
+| `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF abstract, Liberty at SS, TT and FF for `func`, netlists with and without supplies, SPEF and the SDC of each mode, and in `build/views_min/` the early library of each corner for min analysis; `make signoff` runs it first, and the sign-off compares the committed `views/` with it |
 | `make pictures` | copies the flow's placement and layout pictures into `runs/pictures`, with small copies (ImageMagick) |
 
 `build/` holds every result and is never committed.
