@@ -349,9 +349,11 @@ while it is held, in the first cycle after it ends and in mid-transfer. That is
 the value that the outputs of release 1.0 had as a register ANDed with the
 inverse of the reset. Relative to the pin, the reset acts one edge later than in
 release 1.0. The early term is taken from the second flop and not from the
-first, which can be metastable and feeds only the second. In the engine the
-registers behind ``cmd_ready`` and ``cmd_rsp_valid`` are read nowhere else, so
-they are the pin registers themselves.
+first, which can be metastable and feeds only the second. The logic inside
+each unit still reads ``register & ~rst``, so every register of release 1.0
+keeps its next-state function, and each pin register's next state is its
+register's ANDed with ``~rst_early``. In the engine the register behind
+``cmd_rsp_valid`` is read nowhere else, so it is the pin register itself.
 
 A core reset alone clears the scoreboard, the MSHR entries, the engine without
 a response, the fabric request flops and the counters. It then initializes

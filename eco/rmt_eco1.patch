@@ -132,29 +132,57 @@ diff -u a/rmt_engine.sv b/rmt_engine.sv
    input  logic              scan_en,
    input  logic              init_done,
  
-@@ -109,7 +110,7 @@
+@@ -75,6 +76,8 @@
+ 
+   logic [3:0]   state_q;
+   logic         ready_q;
++  logic         ready_open;
++  logic         cmd_ready_q;
+   logic         blk_valid_q;
+   logic [29:0]  page_q;
+   logic [9:0]   key_q;
+@@ -109,8 +112,10 @@
    // command decode at the accepting edge
    // only the response, the lock and blk_set are decoded from the pins. The sequence starts from
    // blk_set on the next edge, so the command pins stay a few gates from their flops.
 -  assign cmd_ready = ready_q & ~rst;
-+  assign cmd_ready = ready_q;
-   assign accept = cmd_valid & cmd_ready;
+-  assign accept = cmd_valid & cmd_ready;
++  // the engine reads the register gated by the reset as before, and the pin reads its own copy
++  assign ready_open = ready_q & ~rst;
++  assign cmd_ready = cmd_ready_q;
++  assign accept = cmd_valid & ready_open;
    assign reserved_clear = cmd_data[61:48] == '0;
    assign reassign = reserved_clear & (cmd_data[63:62] == 2'b01);
-@@ -305,6 +306,12 @@
+   assign resume = reserved_clear & (cmd_data[63:62] == 2'b10);
+@@ -165,6 +170,7 @@
+     if (rst) begin
+       state_q <= IDLE;
+       ready_q <= 1'b0;
++      cmd_ready_q <= 1'b0;
+       blk_valid_q <= 1'b0;
+       blk_set_q <= 1'b0;
+       locked_q <= 1'b1;
+@@ -180,6 +186,7 @@
+       line_q <= '0;
+     end else begin
+       ready_q <= init_done & (((state_q == IDLE) & ~accept & ~blk_set_q) | (state_q == FINISH));
++      cmd_ready_q <= ~rst_early & init_done & (((state_q == IDLE) & ~accept & ~blk_set_q) | (state_q == FINISH));
+       blk_set_q <= accept & reassign;
+       rsp_valid_q <= 1'b0;
+       if (blk_valid_q) begin
+@@ -305,6 +312,11 @@
            state_q <= IDLE;
          end
        endcase
 +
-+      // the pin registers follow the domain's reset of the next cycle
++      // the response register drives its pin and follows the domain's reset of the next cycle
 +      if (rst_early) begin
-+        ready_q <= 1'b0;
 +        rsp_valid_q <= 1'b0;
 +      end
      end
    end
  
-@@ -328,7 +335,7 @@
+@@ -328,7 +340,7 @@
    assign fab_data = {purge_q, line_q, page_q};
  
    // response
@@ -213,15 +241,16 @@ diff -u a/rmt_port.sv b/rmt_port.sv
    input  logic            init_done,
  
    // check pins
-@@ -55,6 +56,7 @@
+@@ -55,6 +56,8 @@
  );
  
    logic            ready_q;
 +  logic            chk_ready_q;
++  logic            ready_open;
    logic            head_valid_q;
    logic [47:0]     head_check_q;
    logic [SBW-1:0]  head_entry_q;
-@@ -69,6 +71,7 @@
+@@ -69,6 +72,7 @@
    logic            alloc_spare_q;
    logic [SBW-1:0]  alloc_entry_q;
    logic            verdict_valid_q;
@@ -229,16 +258,20 @@ diff -u a/rmt_port.sv b/rmt_port.sv
    logic [11:0]     verdict_q;
    logic [SBW-1:0]  verdict_entry_q;
    logic            commit_valid_q;
-@@ -84,7 +87,7 @@
+@@ -84,8 +88,10 @@
    logic            token1_valid_kept;
    logic            token_next;
  
 -  assign chk_ready = ready_q & ~rst;
+-  assign accept = chk_valid & chk_ready;
++  // the port's logic reads the register gated by the reset as before, and the pin reads its own copy
++  assign ready_open = ready_q & ~rst;
 +  assign chk_ready = chk_ready_q;
-   assign accept = chk_valid & chk_ready;
++  assign accept = chk_valid & ready_open;
    assign pop = grant & head_valid_q;
  
-@@ -159,8 +162,10 @@
+   // skid buffer
+@@ -159,8 +165,10 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        ready_q <= 1'b0;
@@ -249,7 +282,7 @@ diff -u a/rmt_port.sv b/rmt_port.sv
      end
    end
  
-@@ -186,15 +191,17 @@
+@@ -186,15 +194,17 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        verdict_valid_q <= 1'b0;
@@ -335,7 +368,7 @@ diff -u a/rmt_walker_if.sv b/rmt_walker_if.sv
    assign miss_load = !miss_valid_q || miss_ready;
    assign miss_request = {mshr_key[miss_slice], mshr_page[miss_slice]};
  
-@@ -78,11 +81,16 @@
+@@ -78,12 +81,14 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        miss_valid_q <= 1'b0;
@@ -345,30 +378,33 @@ diff -u a/rmt_walker_if.sv b/rmt_walker_if.sv
      end else begin
        if (miss_load) begin
          miss_valid_q <= miss_spare_valid || miss_take;
-+        miss_valid_pin <= miss_spare_valid || miss_take;
-+      end
-+      if (rst_early) begin
-+        miss_valid_pin <= 1'b0;
        end
++      miss_valid_pin <= !rst_early && (miss_load ? miss_spare_valid || miss_take : miss_valid_q);
        miss_spare_valid <= (miss_spare_valid || miss_take) && !miss_load;
        if (miss_take) begin
-@@ -109,6 +117,7 @@
+         miss_pointer <= miss_slice + 2'd1;
+@@ -109,6 +114,8 @@
    logic        write_index;
    logic        read_index;
    logic        ready_register;
 +  logic        fill_ready_pin;
++  logic        fill_open;
    logic        fill_push;
    logic        fill_pop;
    logic [63:0] head;
-@@ -117,7 +126,7 @@
+@@ -117,8 +124,10 @@
    // join detection
    logic [1:0]  join_match;
  
 -  assign fill_ready = ready_register && !rst;
+-  assign fill_push = fill_valid && fill_ready;
++  // the interface's logic reads the register gated by the reset as before, and the pin reads its own copy
++  assign fill_open = ready_register && !rst;
 +  assign fill_ready = fill_ready_pin;
-   assign fill_push = fill_valid && fill_ready;
++  assign fill_push = fill_valid && fill_open;
    assign head = fill_entry[read_index];
  
+   always_comb begin
 @@ -160,8 +169,10 @@
        write_index <= 1'b0;
        read_index <= 1'b0;

@@ -70,6 +70,21 @@ set frozen_registers [synthesized_registers $::env(ECO_FROZEN_SYNTH)]
 set patched_registers [synthesized_registers $::env(ECO_SYNTH)]
 set added [lmap name $patched_registers {expr {$name in $frozen_registers ? [continue] : $name}}]
 set dropped [lmap name $frozen_registers {expr {$name in $patched_registers ? [continue] : $name}}]
+# A register that synthesis only names anew (its enable now folded into D, say) keeps its place and its name.
+set renamed {}
+foreach name $dropped {
+  set base [lindex [split $name $] 0]
+  foreach other $added {
+    if {[lindex [split $other $] 0] eq $base} {
+      dict set renamed $name $other
+    }
+  }
+}
+set added [lmap name $added {expr {$name in [dict values $renamed] ? [continue] : $name}}]
+set dropped [lmap name $dropped {expr {[dict exists $renamed $name] ? [continue] : $name}}]
+dict for {old new} $renamed {
+  puts "eco: synthesis names $old anew as $new, which the layout keeps"
+}
 puts "eco: synthesis of the patched RTL adds [llength $added] registers and drops [llength $dropped] ([join $dropped {, }])"
 
 # The database escapes the brackets of names that came from Verilog escaped identifiers, and its SPEF depends on that.
@@ -195,20 +210,32 @@ proc move_loads {iterms net} {
 }
 
 # --- pin registers
-# Each port's new register takes the next value of the frozen register behind the port, cleared by the early reset, and an inverter after it drives the net that the frozen AND of register and reset drove, so every reader of that net, the port's buffer among them, now reads the register.
+# Each port's new register takes the next value of the frozen register behind the port, cleared by the early reset, and an inverter after it drives the port's own buffer.
 set ports {}
 foreach n {0 1 2 3} {
-  lappend ports chk${n}_ready "g_port\[$n\].u_port.chk_ready\$_SDFF_PP0_" core
-  lappend ports vrd${n}_valid "g_port\[$n\].u_port.vrd_valid\$_SDFF_PP0_" core
+  lappend ports chk${n}_ready "g_port\[$n\].u_port.chk_ready" core
+  lappend ports vrd${n}_valid "g_port\[$n\].u_port.vrd_valid" core
 }
-lappend ports cmd_ready "u_engine/cmd_ready\$_SDFF_PP0_" core
-lappend ports cmd_rsp_valid "u_engine/cmd_rsp_valid\$_SDFF_PP0_" core
-lappend ports miss_valid "u_walker_if/miss_valid\$_SDFFE_PP0P_" core
-lappend ports fill_ready "u_walker_if/fill_ready\$_SDFF_PP0_" core
+lappend ports cmd_ready u_engine/cmd_ready core
+lappend ports cmd_rsp_valid u_engine/cmd_rsp_valid core
+lappend ports miss_valid u_walker_if/miss_valid core
+lappend ports fill_ready u_walker_if/fill_ready core
 for {set n 0} {$n < 24} {incr n} {
-  lappend ports "fab_req_valid\[$n\]" "u_fabric_if.fab_req_valid\[$n\]\$_SDFF_PP0_" core
+  lappend ports "fab_req_valid\[$n\]" "u_fabric_if.fab_req_valid\[$n\]" core
 }
-lappend ports apb_ready "u_apb.apb_ready\$_SDFF_PP0_" apb
+lappend ports apb_ready u_apb.apb_ready apb
+
+# each pin register by the name that synthesis gives it, its base and a suffix after $
+proc synthesized_name {base} {
+  global added
+  foreach name $added {
+    if {[string first "$base\$" $name] == 0} {
+      return $name
+    }
+  }
+  error "eco: synthesis of the patched RTL adds no register $base"
+}
+set ports [concat {*}[lmap {port base domain} $ports {list $port [synthesized_name $base] $domain}]]
 
 set expected [list {*}[lmap {port name domain} $ports {set name}] u_reset_core.g_early.rst_n_held\$_DFF_P_ u_reset_apb.g_early.rst_n_held\$_DFF_P_]
 if {[lsort $expected] ne [lsort $added]} {
@@ -345,6 +372,31 @@ proc remove_register {inst} {
   incr removed_cells
 }
 
+# Every scan register's enable carries scan_en, through a tree of buffers. A pin register takes the enable net of the
+# nearest frozen scan register, since in run E3 three took their frozen register's net across up to 139 um and reached
+# 403 ps of slew on SE.
+set scan_enables {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || ![dict exists $cells_before [$inst getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL"} {
+    lappend scan_enables [list {*}[location_of $inst] $net]
+  }
+}
+proc nearest_scan_enable {x y} {
+  global scan_enables
+  set best ""
+  foreach item $scan_enables {
+    lassign $item ix iy net
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # A pin register goes as near its pin as the setup slack at the frozen register's input allows, since its input
 # is that register's input plus a gate and the wire between them. In run E1, with every pin register at its pin,
 # a gate and four buffers over 184 um cost 150 ps at SS (0.8 ps a micron), and chk0_ready missed setup by 53 ps.
@@ -378,19 +430,24 @@ foreach {port name domain} $ports {
   set d [new_net]
   [$gate_d findITerm Y] connect $d
   [$register findITerm D] connect $d
-  foreach pin {CLK SE} {
-    [$register findITerm $pin] connect [[$frozen findITerm $pin] getNet]
-  }
+  [$register findITerm CLK] connect [[$frozen findITerm CLK] getNet]
+  [$register findITerm SE] connect [nearest_scan_enable $x $y]
   set q [new_net]
   [$register findITerm QN] connect $q
   [$invert_q findITerm A] connect $q
 
-  # the register drives what the gate drove: the port's buffers and any reader inside
-  set port_net [[output_of $gate] getNet]
-  [output_of $gate] disconnect
-  [$invert_q findITerm Y] connect $port_net
+  # The register drives the port's own buffer. Readers inside keep the gate, as the patched RTL keeps them on the
+  # register gated by the reset, and the gate and the buffers before the port go where nothing else reads them.
+  set port_buffer [[driver_of [$bterm getNet]] getInst]
+  set feed [[$port_buffer findITerm A] getNet]
+  [$port_buffer findITerm A] disconnect
+  [$invert_q findITerm Y] connect [new_net]
+  [$port_buffer findITerm A] connect [[$invert_q findITerm Y] getNet]
   set gate_name [$gate getName]
-  remove_dead $gate
+  set feeder [driver_of $feed]
+  if {$feeder ne ""} {
+    remove_dead [$feeder getInst]
+  }
 
   # scan: the register follows the frozen one in its chain, or takes its place where synthesis dropped the frozen one
   set frozen_out [[$frozen findITerm QN] getNet]
@@ -400,7 +457,7 @@ foreach {port name domain} $ports {
   }
   move_loads $chain $q
   set frozen_name [$frozen getName]
-  if {$frozen_name in [lmap name $dropped {db_name $name}]} {
+  if {$frozen_name in [lmap dropped_name $dropped {db_name $dropped_name}]} {
     set others [lmap iterm [$frozen_out getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [[$iterm getInst] getName]}}]
     if {[llength $others]} {
       error "eco: $port: $frozen_name is dropped by synthesis but still drives $others"
@@ -420,7 +477,7 @@ foreach {port name domain} $ports {
     [$register findITerm SI] connect $si
     set place "after"
   }
-  puts [format "eco: %s from %s (%s), %s %s in its chain, gate %s removed" $port $name [master $register] $place $frozen_name $gate_name]
+  puts [format "eco: %s from %s (%s), %s %s in its chain, gate %s [expr {[$block findInst $gate_name] eq {NULL} ? {removed} : {kept for readers inside}}]" $port $name [master $register] $place $frozen_name $gate_name]
   lappend pin_registers $register
 }
 

@@ -155,44 +155,39 @@ module engine_capture (
 
   // capture
   // The pin registers clear on the domain's reset and on the synchronizer's second flop, which scan
-  // sets apart from the reset pin. A clear by the early term alone leaves the patched engine refusing
-  // a command that the frozen one takes, so the two are compared up to the first edge after it.
-  logic aligned = 1'b1;
-  logic checked = 1'b0;
+  // sets apart from the reset pin. Every other register keeps the frozen engine's value.
+  logic stepped = 1'b0;
   logic clear_seen;
 
   always_ff @(posedge clk) begin
-    aligned <= aligned & (rst | u_reset.u_sync.q);
-    checked <= aligned;
+    stepped <= 1'b1;
     clear_seen <= rst | ~u_reset.u_sync.q;
   end
 
-  // other state equal until then, a lemma that pdr needs
   always_comb begin
-    if (aligned) begin
-      assert (u_unit.state_q == u_frozen.state_q);
-      assert (u_unit.blk_valid_q == u_frozen.blk_valid_q);
-      assert (u_unit.page_q == u_frozen.page_q);
-      assert (u_unit.key_q == u_frozen.key_q);
-      assert (u_unit.id_q == u_frozen.id_q);
-      assert (u_unit.blk_set_q == u_frozen.blk_set_q);
-      assert (u_unit.locked_q == u_frozen.locked_q);
-      assert (u_unit.absent_q == u_frozen.absent_q);
-      assert (u_unit.rsp_status_q == u_frozen.rsp_status_q);
-      assert (u_unit.rd_req_q == u_frozen.rd_req_q);
-      assert (u_unit.wr_req_q == u_frozen.wr_req_q);
-      assert (u_unit.needs_pass_q == u_frozen.needs_pass_q);
-      assert (u_unit.pass_set_q == u_frozen.pass_set_q);
-      assert (u_unit.load_q == u_frozen.load_q);
-      assert (u_unit.purge_q == u_frozen.purge_q);
-      assert (u_unit.line_q == u_frozen.line_q);
-      assert (u_unit.u_gate_command.enable_latch == u_frozen.u_gate_command.enable_latch);
-    end
+    assert (u_unit.state_q == u_frozen.state_q);
+    assert (u_unit.ready_q == u_frozen.ready_q);
+    assert (u_unit.blk_valid_q == u_frozen.blk_valid_q);
+    assert (u_unit.page_q == u_frozen.page_q);
+    assert (u_unit.key_q == u_frozen.key_q);
+    assert (u_unit.id_q == u_frozen.id_q);
+    assert (u_unit.blk_set_q == u_frozen.blk_set_q);
+    assert (u_unit.locked_q == u_frozen.locked_q);
+    assert (u_unit.absent_q == u_frozen.absent_q);
+    assert (u_unit.rsp_status_q == u_frozen.rsp_status_q);
+    assert (u_unit.rd_req_q == u_frozen.rd_req_q);
+    assert (u_unit.wr_req_q == u_frozen.wr_req_q);
+    assert (u_unit.needs_pass_q == u_frozen.needs_pass_q);
+    assert (u_unit.pass_set_q == u_frozen.pass_set_q);
+    assert (u_unit.load_q == u_frozen.load_q);
+    assert (u_unit.purge_q == u_frozen.purge_q);
+    assert (u_unit.line_q == u_frozen.line_q);
+    assert (u_unit.u_gate_command.enable_latch == u_frozen.u_gate_command.enable_latch);
   end
 
   always_comb begin
-    if (checked) begin
-      assert (u_unit.ready_q == (clear_seen ? 1'b0 : u_frozen.ready_q));
+    if (stepped) begin
+      assert (u_unit.cmd_ready_q == (clear_seen ? 1'b0 : u_frozen.ready_q));
       assert (u_unit.rsp_valid_q == (clear_seen ? 1'b0 : u_frozen.rsp_valid_q));
     end
   end

@@ -153,7 +153,7 @@ module engine_miter (
     .page_absent         (patched_page_absent)
   );
 
-  // start from any state in which the registers agree, ready and response masked by reset
+  // start from any state in which the shared registers agree and each pin register shows its output
   logic first = 1'b1;
 
   always_ff @(posedge clk) begin
@@ -163,7 +163,7 @@ module engine_miter (
   always_comb begin
     if (first) begin
       assume (u_patched.state_q == u_frozen.state_q);
-      assume (u_patched.ready_q == (u_frozen.ready_q & ~rst));
+      assume (u_patched.ready_q == u_frozen.ready_q);
       assume (u_patched.blk_valid_q == u_frozen.blk_valid_q);
       assume (u_patched.page_q == u_frozen.page_q);
       assume (u_patched.key_q == u_frozen.key_q);
@@ -181,6 +181,7 @@ module engine_miter (
       assume (u_patched.purge_q == u_frozen.purge_q);
       assume (u_patched.line_q == u_frozen.line_q);
       assume (u_patched.u_gate_command.enable_latch == u_frozen.u_gate_command.enable_latch);
+      assume (u_patched.cmd_ready_q == (u_frozen.ready_q & ~rst));
     end
   end
 

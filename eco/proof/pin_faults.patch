@@ -1,6 +1,6 @@
 --- a/rmt_port.sv
 +++ b/rmt_port.sv
-@@ -165,7 +165,7 @@
+@@ -168,7 +168,7 @@
        chk_ready_q <= 1'b0;
      end else begin
        ready_q <= init_done & token_next & ~spare_valid_next;
@@ -11,23 +11,26 @@
  
 --- a/rmt_engine.sv
 +++ b/rmt_engine.sv
-@@ -310,7 +310,6 @@
-       // the pin registers follow the domain's reset of the next cycle
-       if (rst_early) begin
-         ready_q <= 1'b0;
+@@ -312,11 +312,6 @@
+           state_q <= IDLE;
+         end
+       endcase
+-
+-      // the response register drives its pin and follows the domain's reset of the next cycle
+-      if (rst_early) begin
 -        rsp_valid_q <= 1'b0;
-       end
+-      end
      end
    end
+ 
 --- a/rmt_walker_if.sv
 +++ b/rmt_walker_if.sv
-@@ -89,9 +89,6 @@
+@@ -88,7 +88,7 @@
+       if (miss_load) begin
          miss_valid_q <= miss_spare_valid || miss_take;
-         miss_valid_pin <= miss_spare_valid || miss_take;
        end
--      if (rst_early) begin
--        miss_valid_pin <= 1'b0;
--      end
+-      miss_valid_pin <= !rst_early && (miss_load ? miss_spare_valid || miss_take : miss_valid_q);
++      miss_valid_pin <= miss_load ? miss_spare_valid || miss_take : miss_valid_q;
        miss_spare_valid <= (miss_spare_valid || miss_take) && !miss_load;
        if (miss_take) begin
          miss_pointer <= miss_slice + 2'd1;

@@ -40,27 +40,97 @@ module walker_if_capture (
 
   rmt_walker_if u_unit (.*);
 
-  // capture from any scanned-in state
+  // frozen reference on the same pins
+  logic        frozen_miss_valid;
+  logic [63:0] frozen_miss_data;
+  logic        frozen_fill_ready;
+  logic [3:0]  frozen_mshr_take;
+  logic [3:0]  frozen_sf_valid;
+  logic [29:0] frozen_sf_page;
+  logic [9:0]  frozen_sf_key;
+  logic [23:0] frozen_sf_sharers;
+  logic        frozen_sf_joined;
+  logic        frozen_join_valid;
+  logic [23:0] frozen_join_sharers;
+
+  frozen_rmt_walker_if u_frozen (
+    .clk          (clk),
+    .rst          (rst),
+    .init_done    (init_done),
+    .miss_valid   (frozen_miss_valid),
+    .miss_ready   (miss_ready),
+    .miss_data    (frozen_miss_data),
+    .fill_valid   (fill_valid),
+    .fill_ready   (frozen_fill_ready),
+    .fill_data    (fill_data),
+    .mshr_valid   (mshr_valid),
+    .mshr_page    (mshr_page),
+    .mshr_key     (mshr_key),
+    .mshr_take    (frozen_mshr_take),
+    .sf_valid     (frozen_sf_valid),
+    .sf_ready     (sf_ready),
+    .sf_page      (frozen_sf_page),
+    .sf_key       (frozen_sf_key),
+    .sf_sharers   (frozen_sf_sharers),
+    .sf_joined    (frozen_sf_joined),
+    .join_open    (join_open),
+    .blk_page     (blk_page),
+    .join_valid   (frozen_join_valid),
+    .join_sharers (frozen_join_sharers)
+  );
+
+  // both scanned in with the same state
+  logic first = 1'b1;
+
+  always_ff @(posedge clk) begin
+    first <= 1'b0;
+  end
+
+  always_comb begin
+    if (first) begin
+      assume (u_unit.miss_pointer == u_frozen.miss_pointer);
+      assume (u_unit.miss_request_q == u_frozen.miss_request_q);
+      assume (u_unit.miss_spare_valid == u_frozen.miss_spare_valid);
+      assume (u_unit.miss_spare == u_frozen.miss_spare);
+      assume (u_unit.miss_valid_q == u_frozen.miss_valid_q);
+      assume (u_unit.fill_entry == u_frozen.fill_entry);
+      assume (u_unit.fill_entry_valid == u_frozen.fill_entry_valid);
+      assume (u_unit.fill_entry_joined == u_frozen.fill_entry_joined);
+      assume (u_unit.write_index == u_frozen.write_index);
+      assume (u_unit.read_index == u_frozen.read_index);
+      assume (u_unit.ready_register == u_frozen.ready_register);
+    end
+  end
+
+  // capture
   // The pin registers clear on the domain's reset and on the synchronizer's second flop, which scan
-  // sets apart from the reset pin.
+  // sets apart from the reset pin. Every other register keeps the frozen interface's value.
   logic stepped = 1'b0;
   logic clear_seen;
-  logic miss_load_seen;
-  logic miss_valid_pin_before;
 
   always_ff @(posedge clk) begin
     stepped <= 1'b1;
     clear_seen <= rst | ~u_reset.u_sync.q;
-    miss_load_seen <= u_unit.miss_load;
-    miss_valid_pin_before <= u_unit.miss_valid_pin;
   end
 
-  // The miss pin register loads only with the output register, so it keeps a scanned-in value
-  // that differs from miss_valid_q until the next load.
+  always_comb begin
+    assert (u_unit.miss_pointer == u_frozen.miss_pointer);
+    assert (u_unit.miss_request_q == u_frozen.miss_request_q);
+    assert (u_unit.miss_spare_valid == u_frozen.miss_spare_valid);
+    assert (u_unit.miss_spare == u_frozen.miss_spare);
+    assert (u_unit.miss_valid_q == u_frozen.miss_valid_q);
+    assert (u_unit.fill_entry == u_frozen.fill_entry);
+    assert (u_unit.fill_entry_valid == u_frozen.fill_entry_valid);
+    assert (u_unit.fill_entry_joined == u_frozen.fill_entry_joined);
+    assert (u_unit.write_index == u_frozen.write_index);
+    assert (u_unit.read_index == u_frozen.read_index);
+    assert (u_unit.ready_register == u_frozen.ready_register);
+  end
+
   always_comb begin
     if (stepped) begin
-      assert (u_unit.miss_valid_pin == (clear_seen ? 1'b0 : miss_load_seen ? u_unit.miss_valid_q : miss_valid_pin_before));
-      assert (u_unit.fill_ready_pin == (clear_seen ? 1'b0 : u_unit.ready_register));
+      assert (u_unit.miss_valid_pin == (clear_seen ? 1'b0 : u_frozen.miss_valid_q));
+      assert (u_unit.fill_ready_pin == (clear_seen ? 1'b0 : u_frozen.ready_register));
     end
   end
 

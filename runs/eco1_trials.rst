@@ -1,0 +1,63 @@
+ECO 1 trial runs
+================
+
+ECO 1 makes each handshake output come straight from a flip-flop and puts a
+buffer beside every input whose first cell stands more than 40 um from its pin
+(see the specification, Clocks and resets, and the ECO script
+``eco/rmt_eco1.tcl``). Before the release run, the script ran on run S10's
+final database with S10's sign-off parasitics and report, and with the patched
+RTL synthesized by the flow's own synthesis, pinned to 8 threads. Each trial
+went through routing, the flow's extraction and swap stages and the final
+stage. Figures are the final stage's own, at SS for setup and FF for hold.
+
+The report line that called for the change is the views check of S10 at SS::
+
+   views_check: ss: 222 outputs have an early clock-to-output more than 5 ps below the model's single one, by up to 216.84 ps (cmd_rsp_valid)
+
+Before any edit, each trial read S10's database as the sign-off did: setup
++6.34 ps against the sign-off's +8.48 ps, hold +3.74 ps against +3.74 ps.
+
+E1: pin registers at their pins
+-------------------------------
+
+Every pin register was placed at its pin. Its input is the frozen register's
+input through one more gate, and 21 of the 37 frozen registers stand 50 to
+184 um from their pins (``chk0_ready`` 184 um, ``fab_req_valid[5]`` 150 um).
+Routing was clean, but after the swap stage one path still failed::
+
+   g_port[0].u_port.ready_q$_SDFF_PP0_.eco1_d/Y (NAND2x1_ASAP7_75t_SL)  1115.1
+   wire20899/Y ... wire20896/Y (four buffers)                            1265.0
+   g_port[0].u_port.chk_ready$_SDFF_PP0_/D                              -53.0   slack (VIOLATED)
+
+The gate and four buffers over 184 um cost 150 ps, on a register input that had
+76 ps of slack. The script now places each pin register as near its pin as
+that slack allows at 1 ps a micron, less 60 ps for the gate: 22 of the 37 are
+at their pins, and ``chk0_ready``'s stays 168 um from its pin.
+
+E2: escaped names and the reset's polarity
+------------------------------------------
+
+The sign-off's parasitics check failed: 128 of 69,664 loaded nets had no or
+partial parasitics (``eco1_net_44``, ``net558`` and more). The new registers
+were named with plain brackets (``g_port[0].u_port.chk_ready$_SDFF_PP0_``)
+where the database escapes them (``g_port\[3\]...``), so the SPEF written for
+them could not be read back (1,321 ``STA-1650`` lines). The script now escapes
+the names. The equivalence check failed on 37 outputs and 399 registers: the
+synchronizer's last stage is high in reset, not low, so the early clear had
+the wrong polarity. The script now finds the polarity by logic simulation in
+functional mode (the stage set to 0 and to 1, a port gate's reset input read)
+and drives the early clear through an inverter. The pin register also takes
+synthesis's own polarity now (D is the next value, an inverter after QN).
+
+E3: scan enable
+---------------
+
+Setup +4.57 ps, hold +3.08 ps, every net routed. Three pin registers far from
+their frozen registers had taken those registers' scan-enable nets and reached
+403, 380 and 358 ps of slew on SE, against the 320 ps limit. A pin register now
+takes the enable net of the nearest frozen scan register.
+
+E4
+--
+
+Results are given in the release record of release 1.1.
