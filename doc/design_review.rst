@@ -293,8 +293,10 @@ row says otherwise. Minor rows name the check alone.
        beside new pin registers, and a walker comment still described the
        removed gate.
      - minor
-     - The engine's two registers are its pin registers themselves, and the
-       comment describes the pin registers.
+     - ``rsp_valid_q``, read nowhere else, is the response's pin register
+       itself. ``ready_q`` keeps its role for the engine's own logic, which
+       reads it gated by the reset as before, and the pin has its own copy.
+       The comment describes the pin registers.
      - Engine proof of ECO 1 (``make eco1-proof``)
    * - E6
      - In test mode the pin registers stay clear for two ``pclk`` edges after

@@ -49,15 +49,35 @@ functional mode (the stage set to 0 and to 1, a port gate's reset input read)
 and drives the early clear through an inverter. The pin register also takes
 synthesis's own polarity now (D is the next value, an inverter after QN).
 
-E3: scan enable
----------------
+E3: scan enable and the equivalence check
+-----------------------------------------
 
-Setup +4.57 ps, hold +3.08 ps, every net routed. Three pin registers far from
-their frozen registers had taken those registers' scan-enable nets and reached
-403, 380 and 358 ps of slew on SE, against the 320 ps limit. A pin register now
-takes the enable net of the nearest frozen scan register.
+Setup +4.57 ps, hold +3.08 ps, every net routed, and the frozen check passed.
+Three pin registers far from their frozen registers had taken those
+registers' scan-enable nets and reached 403, 380 and 358 ps of slew on SE,
+against the 320 ps limit. A pin register now takes the enable net of the
+nearest frozen scan register.
+
+The equivalence check then proved every output but found 300 register next
+states different, all behind a port's accept (``spare_check_q``,
+``token0_q``, ``head_valid`` of each port, the engine's ``blk_set`` and
+``rsp_status_q``, the walker's ``fill_entry_valid``). The patched RTL had the
+units' own logic read the pin register, while the layout kept the frozen logic,
+which reads ``register & ~rst``. The two agree in every reachable state, but
+the check compares next-state functions register by register, so it cannot
+see that. The RTL patch now keeps the frozen expression for the logic inside
+and gives the pin register alone the early clear, and the script moves only
+the port's own buffer to the pin register. The engine's ``ready_q`` is kept
+with a pin register beside it, and ``rsp_valid_q``, which nothing else reads,
+stays the pin register itself.
 
 E4
+--
+
+Stopped before routing ended, when the equivalence finding of E3 changed the
+patch.
+
+E5
 --
 
 Results are given in the release record of release 1.1.

@@ -16,20 +16,20 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # new sinks of the clock tree: the pin registers and the reset flops behind the synchronizers
   "g_port[*].u_port.chk_ready$_SDFF_PP0_", "g_port[*].u_port.vrd_valid$_SDFF_PP0_", "u_engine/cmd_ready$_SDFF_PP0_",
-  "u_engine/cmd_rsp_valid$_SDFF_PP0_", "u_walker_if/miss_valid$_SDFFE_PP0P_", "u_walker_if/fill_ready$_SDFF_PP0_",
+  "u_engine/cmd_rsp_valid$_SDFF_PP0_", "u_walker_if/miss_valid$_SDFF_PP0_", "u_walker_if/fill_ready$_SDFF_PP0_",
   "u_fabric_if.fab_req_valid[*]$_SDFF_PP0_", "u_apb.apb_ready$_SDFF_PP0_", "u_reset_core.g_early.rst_n_held$_DFF_P_",
   "u_reset_apb.g_early.rst_n_held$_DFF_P_",
-  # registers that synthesis of the patched RTL drops, whose places the engine's pin registers take
-  "u_engine/ready_q$_SDFF_PP0_", "u_engine/rsp_valid_q$_SDFF_PP0_",
-  # the gates of register and reset behind each output, and the buffers and inverters that fed only them (removed)
-  "_6463_", "place11826", "_6472_", "_6507_", "_6515_", "_6550_", "_6559_",
-  "_6593_", "_6601_", "u_engine/_1366_", "u_engine/_2051_", "u_walker_if/_2301_", "u_walker_if/_1995_", "_6248_",
-  "_6247_", "_6246_", "_6245_", "_6244_", "_6243_", "place12075", "_6241_",
-  "_6240_", "place12073", "_6239_", "_6238_", "place12071", "_6237_", "_6236_",
-  "_6235_", "_6234_", "_6233_", "_6232_", "_6230_", "_6229_", "_6228_",
-  "_6227_", "_6226_", "_6225_", "_6224_", "_6653_", "_6635_", "_6634_"
+  # the register that synthesis of the patched RTL drops, whose place the response's pin register takes
+  "u_engine/rsp_valid_q$_SDFF_PP0_",
+  # the gates of register and reset that only drove a port, and the buffers and inverters that fed only them (removed)
+  "_6463_", "place11826", "_6507_", "_6550_", "_6593_", "u_engine/_2051_", "u_walker_if/_2301_",
+  "_6248_", "_6247_", "_6246_", "_6245_", "_6244_", "_6243_", "place12075",
+  "_6241_", "_6240_", "place12073", "_6239_", "_6238_", "place12071", "_6237_",
+  "_6236_", "_6235_", "_6234_", "_6233_", "_6232_", "_6230_", "_6229_",
+  "_6228_", "_6227_", "_6226_", "_6225_", "_6224_", "_6653_", "_6635_",
+  "_6634_"
 ]
-reason = "ECO 1 adds a pin register for each handshake output and a reset flop behind two synchronizers, each a new sink on the leaf net of the register it follows; removes the two engine registers that synthesis of the patched RTL drops; and removes the gates that ANDed each output's register with the reset, with the buffers that fed only them. Every other cell keeps its place, and the clock tree keeps its cells and places."
+reason = "ECO 1 adds a pin register for each handshake output and a reset flop behind two synchronizers, each a new sink on the leaf net of the register it follows; removes the engine's response register, which synthesis of the patched RTL drops; and removes the gates that ANDed a register with the reset for a port alone, with the buffers that fed only them. Every other cell keeps its place, and the clock tree keeps its cells and places."
 
 [[macro]]
 name = "fakeram_256x64"
