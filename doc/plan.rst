@@ -350,8 +350,8 @@ the value that the outputs of release 1.0 had as a register ANDed with the
 inverse of the reset. Relative to the pin, the reset acts one edge later than in
 release 1.0. The early term is taken from the second flop and not from the
 first, which can be metastable and feeds only the second. The logic inside
-each unit still reads ``register & ~rst``, so every register of release 1.0
-keeps its next-state function, and each pin register's next state is its
+each unit and the event counters still read ``register & ~rst``, so every
+register of release 1.0 keeps its next-state function, and each pin register's next state is its
 register's ANDed with ``~rst_early``. In the engine the register behind
 ``cmd_rsp_valid`` is read nowhere else, so it is the pin register itself.
 

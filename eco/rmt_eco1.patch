@@ -40,7 +40,15 @@ diff -u a/rmt.sv b/rmt.sv
      .rst       (core_rst_p)
    );
  
-@@ -241,6 +250,7 @@
+@@ -154,6 +163,7 @@
+   logic [3:0][29:0]     alloc_page;
+   logic [3:0][7:0]      alloc_tag;
+   logic [3:0]           vd_valid;
++  logic [3:0]           verdict_counted;
+   logic [3:0][SBW-1:0]  vd_entry;
+   logic [3:0]           vd_allow;
+   logic [3:0]           cm_valid;
+@@ -241,6 +251,7 @@
      ) u_port (
        .clk         (clk),
        .rst         (rst),
@@ -48,7 +56,7 @@ diff -u a/rmt.sv b/rmt.sv
        .init_done   (init_done),
        .chk_valid   (chk_valid[n]),
        .chk_ready   (chk_ready[n]),
-@@ -400,6 +410,7 @@
+@@ -400,6 +411,7 @@
    rmt_engine u_engine (
      .clk                 (clk),
      .rst                 (rst),
@@ -56,7 +64,7 @@ diff -u a/rmt.sv b/rmt.sv
      .scan_en             (scan_en),
      .init_done           (init_done),
      .cmd_valid           (cmd_valid),
-@@ -443,6 +454,7 @@
+@@ -443,6 +455,7 @@
    rmt_fabric_if u_fabric_if (
      .clk            (clk),
      .rst            (rst),
@@ -64,7 +72,7 @@ diff -u a/rmt.sv b/rmt.sv
      .fab_req_valid  (fab_req_valid),
      .fab_req_ready  (fab_req_ready),
      .fab_req_data   (fab_req_data),
-@@ -458,6 +470,7 @@
+@@ -458,6 +471,7 @@
    rmt_walker_if u_walker_if (
      .clk          (clk),
      .rst          (rst),
@@ -72,7 +80,7 @@ diff -u a/rmt.sv b/rmt.sv
      .init_done    (init_done),
      .miss_valid   (miss_valid),
      .miss_ready   (miss_ready),
-@@ -493,6 +506,7 @@
+@@ -493,6 +507,7 @@
    rmt_apb u_apb (
      .pclk       (pclk),
      .prst       (prst),
@@ -80,6 +88,25 @@ diff -u a/rmt.sv b/rmt.sv
      .core_rst   (core_rst_p),
      .apb_sel    (apb_sel),
      .apb_enable (apb_enable),
+@@ -511,6 +526,9 @@
+     .ack_error  (apb_ack_error)
+   );
+ 
++  // the counters see each verdict as before, from the verdict register gated by the reset
++  assign verdict_counted = vd_valid & {4{~rst}};
++
+   rmt_regs u_regs (
+     .clk               (clk),
+     .rst               (rst),
+@@ -529,7 +547,7 @@
+     .engine_absent     (engine_absent),
+     .sb_occupancy      (occupancy),
+     .check_accepted    (alloc_valid),
+-    .verdict_valid     (vrd_valid),
++    .verdict_valid     (verdict_counted),
+     .verdict_code      (verdict_code),
+     .unexpected_commit (unexpected_commit),
+     .ecc_corrected     (ecc_corrected),
 diff -u a/rmt_apb.sv b/rmt_apb.sv
 --- a/rmt_apb.sv
 +++ b/rmt_apb.sv

@@ -372,28 +372,54 @@ proc remove_register {inst} {
   incr removed_cells
 }
 
-# Every scan register's enable carries scan_en, through a tree of buffers. A pin register takes the enable net of the
-# nearest frozen scan register, since in run E3 three took their frozen register's net across up to 139 um and reached
-# 403 ps of slew on SE.
-set scan_enables {}
+# The clock tree's source of a clock net: the first cell behind it that is not a buffer (a clock gate, say), or the port.
+set clock_roots {}
+proc clock_root {net} {
+  global clock_roots
+  set name [$net getName]
+  if {![dict exists $clock_roots $name]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      set root [lmap bterm [$net getBTerms] {$bterm getName}]
+    } elseif {[string match BUF* [master [$driver getInst]]]} {
+      set root [clock_root [[[$driver getInst] findITerm A] getNet]]
+    } else {
+      set root [[$driver getInst] getName]
+    }
+    dict set clock_roots $name $root
+  }
+  return [dict get $clock_roots $name]
+}
+
+# A pin register follows, in its scan chain, the nearest frozen scan register on the same ungated clock, and takes
+# that register's clock leaf and scan enable. In run E5 pin registers on their frozen register's leaf, up to 139 um
+# away, reached 189 ps of clock slew at TT (60 allowed) and 59 ps of port skew at SS (44.5 allowed).
+set leaders {}
 foreach inst [$block getInsts] {
-  if {![is_register $inst] || ![dict exists $cells_before [$inst getName]]} continue
-  set net [[$inst findITerm SE] getNet]
-  if {$net ne "NULL"} {
-    lappend scan_enables [list {*}[location_of $inst] $net]
+  if {![is_register $inst] || [regexp {u_sync|rst_n_held} [$inst getName]] || [$inst getName] in [lmap name $dropped {db_name $name}]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock ne "NULL"} {
+    lappend leaders [list {*}[location_of $inst] $inst [clock_root $clock]]
   }
 }
-proc nearest_scan_enable {x y} {
-  global scan_enables
+set led {}
+proc nearest_leader {x y root} {
+  global leaders led
   set best ""
-  foreach item $scan_enables {
-    lassign $item ix iy net
+  foreach item $leaders {
+    lassign $item ix iy inst item_root
+    if {$item_root ne $root || [dict exists $led [$inst getName]]} continue
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
+    # a chain's last register, whose output reaches scan_out through an inverter, is passed over
+    if {($best eq "" || $distance < $best_distance) && [llength [scan_loads [[$inst findITerm QN] getNet]]] == 1} {
+      set best $inst
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "eco: no scan register on clock $root"
+  }
+  dict set led [$best getName] 1
   return $best
 }
 
@@ -430,8 +456,16 @@ foreach {port name domain} $ports {
   set d [new_net]
   [$gate_d findITerm Y] connect $d
   [$register findITerm D] connect $d
-  [$register findITerm CLK] connect [[$frozen findITerm CLK] getNet]
-  [$register findITerm SE] connect [nearest_scan_enable $x $y]
+  set dropped_names [lmap dropped_name $dropped {db_name $dropped_name}]
+  set in_place [expr {[$frozen getName] in $dropped_names}]
+  if {$in_place} {
+    set leader $frozen
+  } else {
+    set leader [nearest_leader $x $y [clock_root [[$frozen findITerm CLK] getNet]]]
+  }
+  foreach pin {CLK SE} {
+    [$register findITerm $pin] connect [[$leader findITerm $pin] getNet]
+  }
   set q [new_net]
   [$register findITerm QN] connect $q
   [$invert_q findITerm A] connect $q
@@ -449,35 +483,35 @@ foreach {port name domain} $ports {
     remove_dead [$feeder getInst]
   }
 
-  # scan: the register follows the frozen one in its chain, or takes its place where synthesis dropped the frozen one
-  set frozen_out [[$frozen findITerm QN] getNet]
-  set chain [scan_loads $frozen_out]
+  # scan: the register follows its leader in the chain, or takes the frozen register's place where synthesis dropped it
+  set leader_out [[$leader findITerm QN] getNet]
+  set chain [scan_loads $leader_out]
   if {[llength $chain] != 1} {
-    error "eco: $port: [$frozen getName] has [llength $chain] loads on its scan path"
+    error "eco: $port: [$leader getName] has [llength $chain] loads on its scan path"
   }
   move_loads $chain $q
   set frozen_name [$frozen getName]
-  if {$frozen_name in [lmap dropped_name $dropped {db_name $dropped_name}]} {
-    set others [lmap iterm [$frozen_out getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [[$iterm getInst] getName]}}]
+  if {$in_place} {
+    set others [lmap iterm [$leader_out getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [[$iterm getInst] getName]}}]
     if {[llength $others]} {
       error "eco: $port: $frozen_name is dropped by synthesis but still drives $others"
     }
     [$register findITerm SI] connect [[$frozen findITerm SI] getNet]
     # the AND's input is the dropped register's D net, which stays
     remove_register $frozen
-    odb::dbNet_destroy $frozen_out
-    set place "in place of"
+    odb::dbNet_destroy $leader_out
+    set place "in place of $frozen_name"
   } else {
     # an inverter ahead of the scan input keeps the chain's polarity, as for the reset flops
-    set invert [new_inst INVx1_ASAP7_75t_R "[$frozen getName].eco1_si"]
-    place_at $invert {*}[location_of $frozen]
-    [$invert findITerm A] connect $frozen_out
+    set invert [new_inst INVx1_ASAP7_75t_R "[$leader getName].eco1_si"]
+    place_at $invert {*}[location_of $leader]
+    [$invert findITerm A] connect $leader_out
     set si [new_net]
     [$invert findITerm Y] connect $si
     [$register findITerm SI] connect $si
-    set place "after"
+    set place "after [$leader getName]"
   }
-  puts [format "eco: %s from %s (%s), %s %s in its chain, gate %s [expr {[$block findInst $gate_name] eq {NULL} ? {removed} : {kept for readers inside}}]" $port $name [master $register] $place $frozen_name $gate_name]
+  puts [format "eco: %s from %s (%s) for %s, %s in its chain, gate %s [expr {[$block findInst $gate_name] eq {NULL} ? {removed} : {kept for readers inside}}]" $port $name [master $register] $frozen_name $place $gate_name]
   lappend pin_registers $register
 }
 

@@ -77,7 +77,27 @@ E4
 Stopped before routing ended, when the equivalence finding of E3 changed the
 patch.
 
-E5
+E5: clock leaves
+----------------
+
+Setup +5.37 ps and hold +3.20 ps in the final stage, three threshold-voltage
+swaps, every net routed. The sign-off, run on its layout without the release
+bars, passed the frozen, electrical, parasitics, slack and LVS checks and the
+views check of the project passed at every corner, output hold included. Two
+checks failed:
+
+- ``clocks``: pin registers on their frozen register's leaf, up to 139 um
+  away, reached 189 ps of clock slew at TT (60 allowed) on 8 clock pins, and
+  four of them 59 ps of port skew at SS (44.5 allowed). A pin register now
+  follows, in its scan chain, the nearest frozen scan register on the same
+  ungated clock, and takes that register's leaf and scan enable.
+- ``equiv``: 12 register next states differed, the event counters of the
+  verdicts (``u_regs.events_q[24]`` to ``[27]``, ``[48]`` to ``[51]``,
+  ``[72]`` to ``[75]``). The patched RTL fed the counters from the verdict
+  pins, while the layout keeps them on the verdict register gated by the reset.
+  The RTL patch now feeds them as before. The layout needed no change for it.
+
+E6
 --
 
 Results are given in the release record of release 1.1.
