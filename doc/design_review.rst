@@ -6,7 +6,7 @@ working concrete cases through it and recomputing its budgets. Each row below
 is a fault shown by a failing case, with the fix now in the specification and
 the test or run that covers it. Rows R1 to R14 come from the review of the
 first plan, S1 to S5 from a second review of the reassignment sequence as
-refined, and S6 from the message model of the protocol. Rows E1 to E5 come
+refined, and S6 from the message model of the protocol. Rows EC1 to EC5 come
 from the review of ECO 1 (pin registers on the handshake outputs), which
 worked the reset edges through its RTL patch against the requirements and the
 specification. Bench tests are
@@ -242,7 +242,7 @@ row says otherwise. Minor rows name the check alone.
        in run Q1 (commit 64cb867). In Q1 ``queued-fill-not-joined`` stopped
        on the page released while the unflushed cluster holds it, not on the
        expected old-key allow, so ``make model`` failed on it.
-   * - E1
+   * - EC1
      - Power up with both reset pins low from time zero. The pin registers
        clear one edge after the synchronizer's output asserts, so with a late
        first flop they are still unknown at the third rising edge, which the
@@ -255,7 +255,7 @@ row says otherwise. Minor rows name the check alone.
        The lookahead needs the third flop, so the RTL has no cheaper fix.
      - x_after_reset on the patched RTL, which samples every handshake output
        from the fourth edge of the reset on (own check, make signoff)
-   * - E2
+   * - EC2
      - With ``test_mode`` high the domain reset follows the pin without a
        flop, while the pin registers clear only at the next edge. A reset pin
        falling 0.3 ns before an edge leaves ``chk0_ready``, ``cmd_ready`` and
@@ -267,7 +267,7 @@ row says otherwise. Minor rows name the check alone.
        interface specification states the behaviour.
      - ``test=core_reset`` of the ECO's testbench, which counts exactly two
        checks lost at the first edge of a reset pin in test mode
-   * - E3
+   * - EC3
      - With the early clear taken from the reset pin in test mode, as first
        patched, it equalled the domain reset there, so scan could not set a
        pin register's clear apart from the reset and a defect in it would
@@ -278,7 +278,7 @@ row says otherwise. Minor rows name the check alone.
      - Capture proofs of ECO 1 (``make eco1-proof``): each pin register clears
        on the synchronizer flop alone, and a planted fault that takes the
        clear from the held flop is caught
-   * - E4
+   * - EC4
      - Both reset pins fall together during an APB read. The ``pclk`` copy of
        ``rst_n`` keeps two flops while the APB reset now has three, so the
        completer sees the core in reset one ``pclk`` edge before its own reset
@@ -288,7 +288,7 @@ row says otherwise. Minor rows name the check alone.
        release 1.0 shows the same when ``rst_n`` leads ``presetn`` by about one
        ``pclk`` period. ``apb_slverr`` is meaningful only with ``apb_ready``.
      - Not covered by a test; listed in the README's open items
-   * - E5
+   * - EC5
      - The engine's ``ready_q`` and ``rsp_valid_q`` were left without a reader
        beside new pin registers, and a walker comment still described the
        removed gate.
@@ -298,14 +298,14 @@ row says otherwise. Minor rows name the check alone.
        reads it gated by the reset as before, and the pin has its own copy.
        The comment describes the pin registers.
      - Engine proof of ECO 1 (``make eco1-proof``)
-   * - E6
+   * - EC6
      - In test mode the pin registers stay clear for two ``pclk`` edges after
        ``presetn`` rises, since their early clear follows the synchronizer,
        while the completer already runs. An access in that window while the
        core is in reset loads ``apb_slverr`` without a visible completion, and
        it completes 15 ns after its setup phase instead of 5.
      - minor
-     - None. It is the price of E3's fix, which makes the clear testable, and
+     - None. It is the price of EC3's fix, which makes the clear testable, and
        test mode is not a functional mode.
      - Not covered by a test, since the bench's check of ``apb_slverr`` fails
        on it; listed in the README's open items

@@ -392,7 +392,7 @@ proc clock_root {net} {
 }
 
 # A pin register follows, in its scan chain, the nearest frozen scan register on the same ungated clock, and takes
-# that register's clock leaf and scan enable. In run E5 pin registers on their frozen register's leaf, up to 139 um
+# that register's clock leaf and scan enable. In trial run T5 pin registers on their frozen register's leaf, up to 139 um
 # away, reached 189 ps of clock slew at TT (60 allowed) and 59 ps of port skew at SS (44.5 allowed).
 set leaders {}
 foreach inst [$block getInsts] {
@@ -424,7 +424,7 @@ proc nearest_leader {x y root} {
 }
 
 # A pin register goes as near its pin as the setup slack at the frozen register's input allows, since its input
-# is that register's input plus a gate and the wire between them. In run E1, with every pin register at its pin,
+# is that register's input plus a gate and the wire between them. In trial run T1, with every pin register at its pin,
 # a gate and four buffers over 184 um cost 150 ps at SS (0.8 ps a micron), and chk0_ready missed setup by 53 ps.
 set wire_ps_per_um 1.0
 set gate_reserve_ps 60.0

@@ -17,7 +17,7 @@ The report line that called for the change is the views check of S10 at SS::
 Before any edit, each trial read S10's database as the sign-off did: setup
 +6.34 ps against the sign-off's +8.48 ps, hold +3.74 ps against +3.74 ps.
 
-E1: pin registers at their pins
+T1: pin registers at their pins
 -------------------------------
 
 Every pin register was placed at its pin. Its input is the frozen register's
@@ -34,7 +34,7 @@ The gate and four buffers over 184 um cost 150 ps, on a register input that had
 that slack allows at 1 ps a micron, less 60 ps for the gate: 22 of the 37 are
 at their pins, and ``chk0_ready``'s stays 168 um from its pin.
 
-E2: escaped names and the reset's polarity
+T2: escaped names and the reset's polarity
 ------------------------------------------
 
 The sign-off's parasitics check failed: 128 of 69,664 loaded nets had no or
@@ -49,7 +49,7 @@ functional mode (the stage set to 0 and to 1, a port gate's reset input read)
 and drives the early clear through an inverter. The pin register also takes
 synthesis's own polarity now (D is the next value, an inverter after QN).
 
-E3: scan enable and the equivalence check
+T3: scan enable and the equivalence check
 -----------------------------------------
 
 Setup +4.57 ps, hold +3.08 ps, every net routed, and the frozen check passed.
@@ -71,13 +71,13 @@ the port's own buffer to the pin register. The engine's ``ready_q`` is kept
 with a pin register beside it, and ``rsp_valid_q``, which nothing else reads,
 stays the pin register itself.
 
-E4
+T4
 --
 
-Stopped before routing ended, when the equivalence finding of E3 changed the
+Stopped before routing ended, when the equivalence finding of T3 changed the
 patch.
 
-E5: clock leaves
+T5: clock leaves
 ----------------
 
 Setup +5.37 ps and hold +3.20 ps in the final stage, three threshold-voltage
@@ -97,7 +97,7 @@ checks failed:
   pins, while the layout keeps them on the verdict register gated by the reset.
   The RTL patch now feeds them as before. The layout needed no change for it.
 
-E6
+T6
 --
 
 Results are given in the release record of release 1.1.

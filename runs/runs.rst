@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Setup timing is at the SS corner
+One row for each run that decided something. Runs T1 to T6 are trials of
+ECO 1 on run S10's final database; their setup and hold figures are the flow's
+own final stage, on its own extraction. Setup timing is at the SS corner
 in the ``func`` mode, hold at the worst corner, in ps. Placement figures use
 ideal clocks and estimated parasitics; routed figures use extracted
 parasitics. A dash means that the stage was not reached.
@@ -159,6 +161,56 @@ parasitics. A dash means that the stage was not reached.
      - 0
      - 9,678 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
      - Release 1.0
+   * - T1
+     - in development, S10's database
+     - ECO 1 trial to the final stage; pin registers at their pins
+     - -53.0
+     - -53.0
+     - +3.2
+     - 0
+     - 0
+     - 21,089 (flow report, cells and SRAMs)
+     - ECO 1 trial runs
+   * - T2
+     - in development, S10's database
+     - ECO 1 trial, and sign-off without the release bars: parasitics and equivalence failed
+     - +5.4 (128 nets without parasitics)
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 21,084
+     - ECO 1 trial runs
+   * - T3
+     - in development, S10's database
+     - ECO 1 trial and sign-off: SE slew and equivalence (300 registers) failed
+     - +4.6
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 21,084
+     - ECO 1 trial runs
+   * - T5
+     - 46b875b, S10's database
+     - ECO 1 trial and sign-off: clock slew, port skew and equivalence (12 counters) failed
+     - +5.4
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 21,085
+     - ECO 1 trial runs
+   * - T6
+     - d16c2d6, S10's database
+     - ECO 1 trial to the final stage; built the committed views of release 1.1
+     - +5.2
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 21,084
+     - ECO 1 trial runs
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).
