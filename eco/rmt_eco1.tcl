@@ -391,17 +391,65 @@ proc clock_root {net} {
   return [dict get $clock_roots $name]
 }
 
-# A pin register follows, in its scan chain, the nearest frozen scan register on the same ungated clock, and takes
-# that register's clock leaf and scan enable. In trial run T5 pin registers on their frozen register's leaf, up to 139 um
-# away, reached 189 ps of clock slew at TT (60 allowed) and 59 ps of port skew at SS (44.5 allowed).
-set leaders {}
+# whether a register's input comes from an input port through buffers alone
+proc input_port_register {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [master [$driver getInst]]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# late clock arrival at a register, at the slow corner
+proc clock_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+# A pin register follows, in its scan chain, the nearest register on the same ungated clock that is clocked within
+# 12 ps of the mean of the input port registers (those behind buffers alone), and takes that register's clock leaf and scan enable, so that it is
+# clocked like the port registers, which the sign-off holds to a common arrival. In trial run T5 pin registers on
+# their frozen register's leaf, up to 139 um away, reached 189 ps of clock slew at TT (60 allowed) and 59 ps of port
+# skew at SS (44.5 allowed); in T6, on the leaf of the nearest register of any kind, 65 ps of port skew.
+set registers {}
+set port_arrivals {}
 foreach inst [$block getInsts] {
   if {![is_register $inst] || [regexp {u_sync|rst_n_held} [$inst getName]] || [$inst getName] in [lmap name $dropped {db_name $name}]} continue
   set clock [[$inst findITerm CLK] getNet]
-  if {$clock ne "NULL"} {
-    lappend leaders [list {*}[location_of $inst] $inst [clock_root $clock]]
+  if {$clock eq "NULL"} continue
+  set root [clock_root $clock]
+  set arrival [clock_arrival $inst]
+  lappend registers [list $inst $root $arrival]
+  if {[input_port_register $inst]} {
+    dict lappend port_arrivals $root $arrival
   }
 }
+set leaders {}
+foreach item $registers {
+  lassign $item inst root arrival
+  # a clock with no input port register behind buffers alone (the APB clock) takes any register of its own
+  if {![dict exists $port_arrivals $root]} {
+    lappend leaders [list {*}[location_of $inst] $inst $root]
+    continue
+  }
+  set values [dict get $port_arrivals $root]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {abs($arrival - $mean) <= 12.0} {
+    lappend leaders [list {*}[location_of $inst] $inst $root]
+  }
+}
+dict for {root values} $port_arrivals {
+  puts [format "eco: %d input port registers on %s, clocked at %.1f ps on average at SS" [llength $values] $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+puts "eco: [llength $leaders] registers to follow"
 set led {}
 proc nearest_leader {x y root} {
   global leaders led
