@@ -495,15 +495,6 @@ foreach {port name domain} $ports {
   set share [expr {$distance > $reach ? $reach / $distance : 1.0}]
   set x [expr {round($rx + $share * ($px - $rx))}]
   set y [expr {round($ry + $share * ($py - $ry))}]
-  place_at $register $x $y
-  place_at $invert_q $x $y
-  puts [format "eco: %s: frozen register %.1f um from the pin with %.1f ps of setup slack, pin register placed %.1f um from the pin" \
-    $port $distance $slack [expr {(1.0 - $share) * $distance}]]
-  [$gate_d findITerm A] connect [[$frozen findITerm D] getNet]
-  [$gate_d findITerm B] connect [dict get $early_bar $domain]
-  set d [new_net]
-  [$gate_d findITerm Y] connect $d
-  [$register findITerm D] connect $d
   set dropped_names [lmap dropped_name $dropped {db_name $dropped_name}]
   set in_place [expr {[$frozen getName] in $dropped_names}]
   if {$in_place} {
@@ -511,6 +502,20 @@ foreach {port name domain} $ports {
   } else {
     set leader [nearest_leader $x $y [clock_root [[$frozen findITerm CLK] getNet]]]
   }
+  # The register sits beside its leader, whose leaf it shares. In T7, placed at that point with a leader up to
+  # tens of microns away, one reached 88 ps of clock slew and missed hold by 16 ps at FF.
+  if {!$in_place} {
+    lassign [location_of $leader] x y
+  }
+  place_at $register $x $y
+  place_at $invert_q $x $y
+  puts [format "eco: %s: frozen register %.1f um from the pin with %.1f ps of setup slack, pin register placed %.1f um from the pin" \
+    $port $distance $slack [dbu [expr {abs($px - $x) + abs($py - $y)}]]]
+  [$gate_d findITerm A] connect [[$frozen findITerm D] getNet]
+  [$gate_d findITerm B] connect [dict get $early_bar $domain]
+  set d [new_net]
+  [$gate_d findITerm Y] connect $d
+  [$register findITerm D] connect $d
   foreach pin {CLK SE} {
     [$register findITerm $pin] connect [[$leader findITerm $pin] getNet]
   }

@@ -97,7 +97,22 @@ checks failed:
   pins, while the layout keeps them on the verdict register gated by the reset.
   The RTL patch now feeds them as before. The layout needed no change for it.
 
-T6
+T6: port skew
+-------------
+
+Setup +5.17 ps and hold +3.19 ps in the final stage, 11 threshold-voltage
+swaps. The sign-off's equivalence, RTL, frozen and rebuilt checks passed on its
+layout, and no clock pin was over 45 ps of slew at TT. Port skew still failed
+on five port registers, the worst the pin register of ``fab_req_valid[16]``::
+
+   fail port_skew/func/SS/core_clk: 0.065091 ns (at most 0.04445), u_fabric_if.fab_req_valid[16]$_SDFF_PP0_/CLK at 0.4586, mean 0.3935; 5 of 996 port registers over
+
+The nearest register that it followed sat on a late leaf. A pin register now
+follows the nearest register on its clock whose clock arrives within 12 ps of
+the mean of the input port registers (those behind buffers alone) in the ECO's
+own timing at SS.
+
+T7
 --
 
 Results are given in the release record of release 1.1.

@@ -203,7 +203,7 @@ parasitics. A dash means that the stage was not reached.
      - ECO 1 trial runs
    * - T6
      - d16c2d6, S10's database
-     - ECO 1 trial to the final stage; built the committed views of release 1.1
+     - ECO 1 trial and part of the sign-off: port skew failed (65 ps)
      - +5.2
      - 0
      - +3.2
