@@ -9,22 +9,26 @@ the north edge, the security processor, the table walker and APB on the west
 edge, and the tester on the east edge. What each pin carries, and the
 protocols and registers behind it, are given in the interface specification.
 
-Release 1.0 (commit ef1f7e4, run S10) is the run of record. It ended in
-``SIGNOFF PASS`` in the modes ``func`` and ``shift`` at the SS, TT and FF
-corners under the release bars (run record Release 1.0). Every position in
-this document was read from its routed database, and every measured figure
-comes from its sign-off report, unless another source is named. Runs S8 and S9
-gave the same layout and figures.
+Release 1.1 (run S11) is the hand-off. It is release 1.0 (commit ef1f7e4, run
+S10) with ECO 1, which drives each handshake output straight from a flip-flop
+and puts a buffer beside every input whose first cell stood more than 40 um from
+its pin, on release 1.0's database; no pin, the outline, no placed cell of
+release 1.0 but the 37 removed gates and buffers, and no cell of the clock tree
+changed (run record Release 1.1). Figures named for S10 hold for release 1.1
+as well, since the ECO moved nothing else, unless S11 is named. Every position
+in this document was read from the routed database, and every measured figure
+comes from the sign-off report, unless another source is named.
 
 Hand-off files
 --------------
 
-The hand-off views are written by ``make views`` from the final database of
-the flow, and ``make signoff`` builds them before the sign-off judges the
-block. The abstract and the timing models are committed under ``views/``, and
+The hand-off views of release 1.1 are written by ``make eco1-views`` from the
+ECO's final database, and ``make signoff`` builds them before the ECO's
+sign-off judges the block. The abstract and the timing models are committed
+under ``views/eco1/`` and the early libraries under ``views/eco1/min/``, and
 the sign-off checks that the committed files equal the ones just built. The
-other views are left in ``build/views/`` of the run, and the early libraries
-in ``build/views_min/``.
+other views are left in ``build/eco/views/`` of the run. Release 1.0's views
+stay in ``views/`` as they were released.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +51,7 @@ in ``build/views_min/``.
        session of its own, with the pin capacitances and the block's leakage
        at that corner
    * - ``rmt_ss_min.lib``, ``rmt_tt_min.lib``, ``rmt_ff_min.lib``
-     - no
+     - yes
      - early libraries of the same models, whose clock-to-output arcs hold
        each output's early arrival, read as the min library of their corner
    * - ``rmt.v``, ``rmt_pg.v``
@@ -86,28 +90,11 @@ library of each corner equals the model except that each output's
 clock-to-output tables are moved down by its early arrival less its late one,
 rise and fall apart. The chip must read it as the corner's min library
 (``read_liberty -min`` in OpenSTA), since the model alone is optimistic for
-output hold, by 9 to 23 ps at SS on outputs without reset gating on run S10's
-database.
+output hold, by 9 to 23 ps at SS on run S10's database.
 
 The project's own check of the views reads each model, with its early library,
 in a one-cell top and compares every port's setup and hold slack with flat
-timing of the routed block under the same constraints. Every output agrees
-within 5 ps. Two differences remain, listed in the project's README:
-
-- Four inputs have a long wire inside the block between the pin and their
-  input buffer, which the placer moved towards the loads: ``fab_req_ready[5]``
-  (about 140 um), ``fill_data[44]``, ``fill_data[47]`` and ``fill_data[49]``
-  (about 80 um). The model lumps that wire into the pin capacitance, so the
-  chip's driver sees a larger load than in the block. Their setup slack reads
-  up to 18.5 ps low and their hold slack up to 18.0 ps high at SS (8.9 ps at
-  FF). The chip must time the hold of these four pins with the block's
-  netlist and parasitics.
-- The valid and ready outputs are gated by the synchronized core reset, so
-  their late path runs through that gating and their early path starts at the
-  output register. The early one is up to 217 ps shorter at SS and 156 ps at
-  FF (``cmd_rsp_valid``). The early library carries it, and a chip that reads
-  the model alone must time the hold of these outputs with the block's
-  netlist and parasitics.
+timing of the routed block under the same constraints. @VIEWS_CHECK@
 
 The GDS holds each ``fakeram_256x64`` as an empty cell of that name, because
 the kit's SRAM has no layout. The memory's own layout must be merged in for
@@ -658,8 +645,11 @@ The minimum follows from the synchronizers. A change at a reset pin reaches
 the synchronizer's output within three edges of its clock, and the flops
 behind it need one more edge with the reset asserted, so a pin is held for
 four periods of the slowest clock that it reaches. Both pins reach ``pclk``.
-The valid, ready and APB completion outputs of a domain are defined from the
-third rising edge of its clock after its reset pin falls. What each reset does
+In release 1.1 the core and APB resets come from a third flop behind their
+synchronizers, which delays assertion and release alike, so the minimum is
+unchanged and each reset acts one edge later after its pin. The valid, ready
+and APB completion outputs of a domain are defined from the fourth rising edge
+of its clock after its reset pin falls (the third in release 1.0). What each reset does
 to transfers in flight is given in the interface specification, section
 Resets.
 
@@ -681,26 +671,7 @@ unchanged, delayed by the chain length.
    :header-rows: 1
    :widths: 20 16 30 34
 
-   * - Chains
-     - Clock
-     - Scan cells each, run S10
-     - Cell driving ``scan_out``
-   * - 0 to 10
-     - ``clk``
-     - 556
-     - ``BUFx2_ASAP7_75t_L``
-   * - 11 to 15
-     - ``clk``
-     - 555
-     - ``INVx2_ASAP7_75t_L``
-   * - 16
-     - ``pclk``
-     - 86
-     - ``BUFx2_ASAP7_75t_L``
-
-The 17 chains hold all 8,977 registers of run S10. A shift simulation of the
-final netlist of run S10 flushed every chain unchanged (the project's own
-check).
+@CHAINS@
 
 .. list-table::
    :header-rows: 1
@@ -945,9 +916,8 @@ items. Those that bear on integration are these:
   markers unjudged in 16 rules that stock blocks break too.
 - Clock skew that the tree does not intend remains, 109 ps at SS over all
   registers on the flow's own extraction (specification, section Clock tree).
-- The timing models differ from flat timing on four inputs and keep only the
-  late clock-to-output of the reset-gated valid and ready outputs (see
-  Hand-off files).
+- One SPEF serves every corner, since the kit's extraction rules hold one RC
+  corner, and the timing models carry no internal or switching power.
 
 The other open items concern verification (three surviving mutants and one
 protocol-model fault run that stops on another assertion than expected), the

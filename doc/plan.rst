@@ -409,7 +409,11 @@ stage is always followed directly by its second, so no chain ends on a first
 stage. ``SDFHx1`` has only an inverted output, so each chain ends in an
 inverter or a buffer as its length requires, and every ``scan_out`` repeats
 its ``scan_in`` unchanged, delayed by the chain length. In run S1 the chains
-held 8,978 scan cells: twelve of 556, four of 555 and chain 16 of 86.
+held 8,978 scan cells: twelve of 556, four of 555 and chain 16 of 86. ECO 1
+adds 39 scan cells and removes one. Each pin register and each reset flop
+follows a register of its own clock in that register's chain, behind an
+inverter that keeps the chain's polarity, so the chains are no longer balanced
+to one flop.
 
 Clock gates (``rmt_clock_gate`` around ``ICGx1_ASAP7_75t_R``) cover each
 slice's data stage banks (E1 payload, E3 words, E4 payload, write data) and the

@@ -112,7 +112,19 @@ follows the nearest register on its clock whose clock arrives within 12 ps of
 the mean of the input port registers (those behind buffers alone) in the ECO's
 own timing at SS.
 
-T7
---
+T7: hold at a distant leaf
+--------------------------
 
-Results are given in the release record of release 1.1.
+Setup +4.49 ps, but hold -16.0 ps at FF in the final stage, after six rounds of
+the swap stage. The pin register of ``fab_req_valid[12]`` had followed a
+register tens of microns away, the nearest inside the arrival window, and took
+its leaf across that distance::
+
+   u_fabric_if.pending[12]$_SDFF_PP0_/CLK                        209.8
+   u_fabric_if.pending[12]$_SDFF_PP0_.eco1_d/Y (AND2x2_ASAP7_75t_L)  276.1
+   u_fabric_if.fab_req_valid[12]$_SDFF_PP0_/CLK (slew 88.2)      291.1
+                                                                   -16.0   slack (VIOLATED)
+
+Each pin register now sits beside the register that it follows, on the same
+leaf, and no longer at the point that the setup slack allows. The release run
+S11 is the first run of this form.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Runs T1 to T6 are trials of
+One row for each run that decided something. Runs T1 to T7 are trials of
 ECO 1 on run S10's final database; their setup and hold figures are the flow's
 own final stage, on its own extraction. Setup timing is at the SS corner
 in the ``func`` mode, hold at the worst corner, in ps. Placement figures use
@@ -207,6 +207,16 @@ parasitics. A dash means that the stage was not reached.
      - +5.2
      - 0
      - +3.2
+     - 0
+     - 0
+     - 21,084
+     - ECO 1 trial runs
+   * - T7
+     - 46ba414, S10's database
+     - ECO 1 trial to the final stage: hold at FF failed
+     - +4.5
+     - 0
+     - -16.0
      - 0
      - 0
      - 21,084

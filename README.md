@@ -16,6 +16,33 @@ the new owner. It is a flat ASAP7 block at 1.125 GHz (889 ps, SS 0.63 V
 RTL is frozen at commit 4fdcd12, with the outline of 217.188 x 144.720 um
 (`doc/plan.rst`, RTL freeze).
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1, made on release 1.0's final database
+as the specification's sign-off rules give it. Each handshake output
+(`chkN_ready`, `vrdN_valid`, `cmd_ready`, `cmd_rsp_valid`, `miss_valid`,
+`fill_ready`, `fab_req_valid`, `apb_ready`) now comes straight from a
+flip-flop, and every input whose first cell stood more than 40 um from its
+pin has a buffer beside the pin. In release 1.0 these outputs were a register
+ANDed with the synchronized reset, so each had two clock-to-output paths and
+the timing models kept only the late one (`cmd_rsp_valid` changed 216.8 ps
+earlier at SS than its model said, run S10). The RTL change is the patch
+`eco/rmt_eco1.patch`, which `make` applies to a copy: the clock copy of
+`rst_n` and the APB copy of `presetn` get a third flop, and each pin register
+takes its register's next value cleared by the synchronizer's output, which is
+the domain reset of the next cycle (`doc/plan.rst`, Clocks and resets). Every
+output keeps release 1.0's value relative to the domain reset; the reset acts
+one edge later after the pin, and the outputs are defined from the fourth
+clock edge of a reset instead of the third (`doc/interface.rst`, Resets).
+
+@RELEASE_RUN@
+
+| Figure | Release 1.0 (S10) | Release 1.1 (S11) |
+|---|---|---|
+@BEFORE_AFTER@
+
+@FROZEN@
+
 ## Release 1.0
 
 Release 1.0 is commit ef1f7e4. Run S10 started from a fresh clone of that
@@ -142,29 +169,39 @@ models, and ImageMagick for `make pictures`.
   lowered it by 4 ps but cost 20 ps of setup on run S6's placement, and was
   left out. Port skew is 35.4 ps of the 44.5 ps allowed in S10 (S7: 25.0 ps),
   since moving late port registers a whole tree level up overshoots.
-- The swap stage's own report after its last swap read -927.6 ps in runs S8,
-  S9 and S10, which a fresh read of the same database and parasitics does not
-  repeat (+6.3 ps, and +8.5 ps at sign-off). S9 read every net's parasitics
-  and gave the same figure, so it does not come from the parasitics lost
-  before commit 18c6003. The cause in that tool session is not explained.
+- The swap stage's own report after its swaps read -927.6 ps in runs S8 to
+  S10. The cause is the timer's: `replace_cell` and single-pin slack queries
+  left three swapped registers with a stored required time of 0, which
+  `report_worst_slack` then read (`runs/s3_repair_after_routing.rst`, Report
+  after the swaps). The frozen stage keeps its report; the ECO script calls
+  `sta::find_requireds` before it reads slack, and the figures above come
+  from fresh sessions.
 - The own scripts stand in only where `signoff` measures nothing: the scan
   shift simulation, the four-state reset simulation, utilization after halos,
   the SLVT share, the M7 bands and the views read back. Flat timing across a hierarchy does not
   apply to this flat block, and the SDCs set no clock-path slew limit, so no
   clock-slew script applies.
-- The views check fails on four inputs at every corner: `fab_req_ready[5]`,
-  `fill_data[44]`, `fill_data[47]` and `fill_data[49]` differ from flat timing
-  by up to 18.5 ps of setup and 18.0 ps of hold at SS (8.9 ps at FF, run
-  S10). Their input buffers stand 80 to 140 um from the pins, and the model
-  lumps that wire into the pin capacitance. The chip must time their hold from
-  the block's netlist and parasitics (`doc/integration.rst`, Hand-off files).
-- The timing models keep one clock-to-output per output, the late one. The
-  valid and ready outputs are gated by the synchronized core reset, and their
-  early clock-to-output is up to 216.8 ps shorter at SS (`cmd_rsp_valid`), so
-  the models are optimistic for hold there. The views check reports this
-  without judging it.
+- Release 1.0's committed models fail the views check on four inputs at
+  every corner (`fab_req_ready[5]`, `fill_data[44]`, `fill_data[47]`,
+  `fill_data[49]`, up to 18.5 ps at SS) and, read alone, are optimistic for
+  output hold by up to 216.8 ps (`cmd_rsp_valid`, run S10). Release 1.1's
+  views replace them; `make signoff` still runs the check on release 1.0's
+  models and prints it, but only the check of release 1.1's views counts.
+- In test mode a pin register clears one edge after the reset pin is seen, so
+  a ready can be high for one edge while its domain is held in reset, and an
+  APB access in the two `pclk` edges after `presetn` rises while the core is
+  in reset loads `apb_slverr` without a visible completion
+  (`doc/design_review.rst`, EC2 and EC6). Test mode is not a functional mode.
+- With both reset pins falling together during an APB read, `apb_slverr`
+  rises for one edge inside the APB reset without a completion, as release 1.0
+  does when `rst_n` leads `presetn` by a `pclk` period (EC4). No test covers it.
+- The testbench does not check the early clear of `fab_req_valid`,
+  `miss_valid` and `cmd_rsp_valid`, since the interface allows them at R+1;
+  the proofs of the patched units do.
+- @AWAY@ of the 37 pin registers sit more than 10 um from their pins, beside the register
+  whose clock leaf they share, where their register's setup slack or the
+  clock tree allows no nearer place (`runs/release_1_1.rst`).
 - One SPEF serves every corner, since the kit's extraction rules hold one RC
   corner, and the models carry leakage but no internal or switching power.
-- The three view items above stand in `signoff/pending` as the project's own
-  rows `views:check`, `views:hold` and `views:spef`, which `signoff` does not
-  judge.
+- The SPEF item above stands in `signoff/pending` as the project's own row
+  `views:spef`, which `signoff` does not judge.
