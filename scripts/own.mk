@@ -18,16 +18,16 @@ x-after-reset:
 	DEFINED_EDGE=$(OWN_DEFINED_EDGE) sh scripts/x_after_reset.sh $(OWN_BUILD)/x_after_reset $(OWN_SOURCE_ROOT)
 
 utilization: $(OWN_FLOORPLAN_ODB)
-	ODB=$< $(own_openroad) scripts/utilization.tcl
+	ODB=$(OWN_FLOORPLAN_ODB) $(own_openroad) scripts/utilization.tcl
 
 slvt-share: $(OWN_FINAL_ODB)
-	ODB=$< $(own_openroad) scripts/slvt_share.tcl
+	ODB=$(OWN_FINAL_ODB) $(own_openroad) scripts/slvt_share.tcl
 
 m7-bands: $(OWN_FINAL_ODB)
-	ODB=$< $(own_openroad) scripts/m7_bands.tcl
+	ODB=$(OWN_FINAL_ODB) $(own_openroad) scripts/m7_bands.tcl
 
 scan-shift: $(OWN_FINAL_ODB)
-	sh scripts/scan_shift.sh $(OWN_BUILD)/scan_shift $<
+	sh scripts/scan_shift.sh $(OWN_BUILD)/scan_shift $(OWN_FINAL_ODB)
 
 # hand-off views: the abstract against the pin plan and the M7 bands, each corner's model against flat timing
 # (VIEWS_MIN= checks the models without their early libraries)
