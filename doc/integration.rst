@@ -14,8 +14,9 @@ S10) with ECO 1, which drives each handshake output straight from a flip-flop
 and puts a buffer beside every input whose first cell stood more than 40 um from
 its pin, on release 1.0's database; no pin, the outline, no placed cell of
 release 1.0 but the 37 removed gates and buffers, and no cell of the clock tree
-changed (run record Release 1.1). Figures named for S10 hold for release 1.1
-as well, since the ECO moved nothing else, unless S11 is named. Every position
+changed (run record Release 1.1). Figures named for run S10 are release 1.0's
+and stand for release 1.1 where the ECO did not touch them; run S11's are
+named where it did. Every position
 in this document was read from the routed database, and every measured figure
 comes from the sign-off report, unless another source is named.
 
@@ -94,7 +95,13 @@ output hold, by 9 to 23 ps at SS on run S10's database.
 
 The project's own check of the views reads each model, with its early library,
 in a one-cell top and compares every port's setup and hold slack with flat
-timing of the routed block under the same constraints. @VIEWS_CHECK@
+timing of the routed block under the same constraints. On release
+1.1's views every port agrees within 5 ps at every corner, outputs' hold
+included: 1,394 checks a corner, the largest difference 3.6 ps (the output hold
+of ``vrd2_data[1]`` at FF, run S11). Release 1.0's models differed on four
+inputs, by up to 18.5 ps at SS, whose first cells stood 80 to 146 um from their
+pins; ECO 1 put a buffer beside each of the 15 inputs whose first cell stood
+more than 40 um away.
 
 The GDS holds each ``fakeram_256x64`` as an empty cell of that name, because
 the kit's SRAM has no layout. The memory's own layout must be merged in for
@@ -598,9 +605,9 @@ Clocks
      - SS, TT, FF
      - 393.3, 291.1, 233.6 ps
      - 70.0, 51.9, 41.9 ps
-   * - port-register skew, run S10
+   * - port-register skew, run S11 (S10: 35.4 ps)
      - SS, against its limit
-     - 35.4 ps of 44.5 ps
+     - 35.5 ps of 44.5 ps
      - 2.1 ps of 250 ps
 
 The clocks are asynchronous to each other. The only crossings are the APB
@@ -671,7 +678,85 @@ unchanged, delayed by the chain length.
    :header-rows: 1
    :widths: 20 16 30 34
 
-@CHAINS@
+   * - Chain
+     - Clock
+     - Scan cells, run S11
+     - Cell driving ``scan_out``
+   * - 0
+     - ``clk``
+     - 563
+     - ``BUFx2_ASAP7_75t_L``
+   * - 1
+     - ``clk``
+     - 558
+     - ``BUFx2_ASAP7_75t_L``
+   * - 2
+     - ``clk``
+     - 556
+     - ``BUFx2_ASAP7_75t_L``
+   * - 3
+     - ``clk``
+     - 556
+     - ``BUFx2_ASAP7_75t_L``
+   * - 4
+     - ``clk``
+     - 556
+     - ``BUFx2_ASAP7_75t_L``
+   * - 5
+     - ``clk``
+     - 556
+     - ``BUFx2_ASAP7_75t_L``
+   * - 6
+     - ``clk``
+     - 556
+     - ``BUFx2_ASAP7_75t_L``
+   * - 7
+     - ``clk``
+     - 557
+     - ``BUFx2_ASAP7_75t_L``
+   * - 8
+     - ``clk``
+     - 557
+     - ``BUFx2_ASAP7_75t_L``
+   * - 9
+     - ``clk``
+     - 556
+     - ``BUFx2_ASAP7_75t_L``
+   * - 10
+     - ``clk``
+     - 556
+     - ``BUFx2_ASAP7_75t_L``
+   * - 11
+     - ``clk``
+     - 556
+     - ``INVx2_ASAP7_75t_L``
+   * - 12
+     - ``clk``
+     - 555
+     - ``INVx2_ASAP7_75t_L``
+   * - 13
+     - ``clk``
+     - 558
+     - ``INVx2_ASAP7_75t_L``
+   * - 14
+     - ``clk``
+     - 559
+     - ``INVx2_ASAP7_75t_L``
+   * - 15
+     - ``clk``
+     - 572
+     - ``INVx2_ASAP7_75t_L``
+   * - 16
+     - ``pclk``
+     - 88
+     - ``BUFx2_ASAP7_75t_L``
+
+The 17 chains hold all 9,015 registers of release 1.1 (run S11): the 8,977 of
+release 1.0 (run S10: eleven chains of 556, five of 555 and chain 16 of 86),
+less the engine's response register, and the 37 pin registers and two reset
+flops of ECO 1, each behind the register it follows. A shift simulation of the
+final netlist of run S11 flushed every chain unchanged (the project's own
+check).
 
 .. list-table::
    :header-rows: 1
@@ -757,9 +842,10 @@ timed again at the chip level.
 
 Input and output delays apply alike. The north budget is the tightest, so
 ``fab_ack`` goes straight into its register and ``fab_req_ready`` is used only
-by its own cluster's valid flop. Over the port paths of run S10 the worst output
-setup slack is +65.4 ps at SS (``fab_req_valid[9]``), and the worst setup slack
-of the block, +8.5 ps, lies inside it.
+by its own cluster's valid flop and that flop's pin register. Over the port
+paths of release 1.0 (run S10) the worst output setup slack was +65.4 ps at SS
+(``fab_req_valid[9]``). Release 1.1 meets every port budget at every corner
+(run S11), and the worst setup slack of the block, +8.7 ps, lies inside it.
 
 Rules at the ports
 ------------------

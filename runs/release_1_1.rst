@@ -30,19 +30,107 @@ pin, the distance at which the wire's Elmore delay reaches half the 5 ps bar.
 Run S11
 -------
 
-@S11_RUN@
+S11 began as ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
+commit b803149 with ``build/`` empty, pinned to 8 flow threads (cores 0 to 7)
+and 12 sign-off jobs. Release 1.0's flow repeated S10 stage for stage: the ECO
+session read its database at +6.34 ps of setup and +3.74 ps of hold against the
+sign-off's +8.48 and +3.74 ps, as on S10's database. Release 1.0's sign-off
+passed::
+
+   SIGNOFF PASS rmt: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with its committed views rebuilt byte for byte and its recorded figures
+unchanged. While release 1.0 ran, the clone was brought forward to commit
+410117b, which changed only ECO files: trial T7 on S10's database had shown a
+hold miss at a distant clock leaf, which 410117b mends. The recipe was stopped
+in the ECO's first routing, and its remaining steps ran by hand in the same
+folder::
+
+   make eco1 eco1-views                         (410117b)
+   make eco1-signoff SIGNOFF_FLAGS=--record      (ddbfa93, with the views just built committed)
+   make x-after-reset utilization slvt-share m7-bands scan-shift views-check   (release 1.0)
+   make eco1-own-checks eco1-proof               (0d1dc0d)
+   signoff run signoff/rmt_eco1.toml --release
+
+The ECO's sign-off::
+
+   SIGNOFF PASS rmt_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The ECO script added 172 cells and removed 37. Of the 37 pin registers, 16 sit
+within 10 um of their pins and 21 further away, beside the register that they
+follow, whose clock arrives within 12 ps of the input port registers' mean
+(``chk0_ready``'s 168 um from its pin, where its register's input had 76 ps of
+slack; seven of the north edge's 90 to 100 um). A buffer stands beside each of 15
+inputs whose first cell stood 40.8 to 146.1 um from its pin. The swap stage
+made 8 threshold-voltage swaps, and the final stage read +8.19 ps of setup and
++3.69 ps of hold on the flow's own extraction.
+
+The own scripts passed on release 1.1: x_after_reset from the fourth edge of
+the reset on the patched RTL, utilization 52.80%, SLVT 18.25%, the M7 bands,
+the scan shift through 17 chains of 563, 558, 556, 556, 556, 556, 556,
+557, 557, 556, 556, 556, 555, 558, 559, 572 and 88 cells, the 12 proofs and 17 planted faults of the
+patched units, and the views check::
+
+   PASS views_check: ss: 1394 port checks, largest difference setup -2.61 ps (fill_data[55]), input hold 3.06 ps (fill_data[55]), output hold -2.46 ps (vrd2_data[1]), within 5.0 ps
+   PASS views_check: ff: 1394 port checks, largest difference setup 3.57 ps (vrd2_data[1]), input hold 2.38 ps (fill_data[55]), output hold -3.64 ps (vrd2_data[1]), within 5.0 ps
+
+On release 1.0 they passed as in S10, and the views check of release 1.0's
+models failed as recorded there, on the four inputs alone (up to 18.49 ps at
+SS), with output hold within 5 ps once release 1.0's early libraries, built by
+``make views`` but not committed, are read.
 
 Before and after
 ----------------
 
-@BEFORE_AFTER@
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (S10)
+     - Release 1.1 (S11)
+   * - Setup at SS, ``func``
+     - +8.5 ps
+     - +8.7 ps
+   * - Hold, worst corner
+     - +3.7 ps (FF)
+     - +2.6 ps (FF)
+   * - Port skew (44.5 ps allowed)
+     - 35.4 ps
+     - 35.5 ps
+   * - Clock-pin slew at TT (60 ps allowed)
+     - 42.3 ps
+     - 42.3 ps
+   * - Views check, a corner
+     - 1,164 of 1,172 within 5 ps; output hold not judged, 222 outputs over 5 ps at SS
+     - 1,394 of 1,394 within 5 ps, output hold judged; largest 3.6 ps
+   * - Synthesized / placed cells
+     - 58,484 / 68,914
+     - 58,539 / 69,049
+   * - Power at TT (leakage)
+     - 82.7 mW (2.27)
+     - 82.8 mW (2.27)
+   * - IR drop
+     - 2.04%
+     - 2.04%
 
 Frozen figures
 --------------
 
-@FROZEN@
+``frozen`` passed 7 of 7 items against release 1.0's final database (ports,
+pins, pin order, outline, placement, clock tree) with the exceptions of
+``signoff/rmt_eco1.toml``::
+
+   cells_added 172, cells_removed 37, cells_resized 3, cells_moved 0, nets_rerouted 490
 
 What was not run or did not pass
 --------------------------------
 
-@NOT_RUN@
+- A single ``make signoff`` from a clean checkout of the release commit was
+  not run, as described above.
+- The sign-off's release run of ``rmt_eco1`` read the rows that S11 itself
+  recorded in ``runs/signoff.csv``.
+- Hold at FF fell from +3.7 to +2.6 ps, on the input path from
+  ``apb_wdata[23]`` to ``u_apb.req_wdata[23]``; its cause was not traced.
+- In test mode a pin register clears one edge after the reset pin (review rows
+  EC2 and EC6), and both resets falling together still let ``apb_slverr``
+  change inside the APB reset (EC4).

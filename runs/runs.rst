@@ -221,6 +221,16 @@ parasitics. A dash means that the stage was not reached.
      - 0
      - 21,084
      - ECO 1 trial runs
+   * - S11
+     - b803149 fresh clone, ECO at 410117b and ddbfa93
+     - release 1.0 complete sign-off, ECO 1 to GDS with views and complete sign-off, then ``--release`` of ``rmt_eco1``
+     - +8.7
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 9,698 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
+     - Release 1.1
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).

@@ -14,3 +14,18 @@ rmt,setup_slack_ns,0.008478
 rmt,synth_cells,58484
 rmt,timed_endpoints,38777
 rmt,wire_length_um,614805
+rmt_eco1,bench_checks_per_cycle,4
+rmt_eco1,bench_verdict_cycles,6
+rmt_eco1,cell_area_um2,9698.06
+rmt_eco1,core_area_um2,29886.7
+rmt_eco1,die_area_um2,31431.4
+rmt_eco1,excepted_endpoints,5398
+rmt_eco1,exceptions,16
+rmt_eco1,hold_slack_ns,0.002595
+rmt_eco1,max_delays_ns,10.889
+rmt_eco1,period_ns,0.889
+rmt_eco1,power_mw,82.7626
+rmt_eco1,setup_slack_ns,0.008667
+rmt_eco1,synth_cells,58539
+rmt_eco1,timed_endpoints,38929
+rmt_eco1,wire_length_um,617239

@@ -11,7 +11,7 @@ sharer cluster, waits for the page's earlier writes to commit, and then writes
 the new owner. It is a flat ASAP7 block at 1.125 GHz (889 ps, SS 0.63 V
 100 C), signed off in the modes `func` and `shift`.
 
-![Routed layout, run S10](runs/pictures/final_small.png)
+![Routed layout of release 1.1, run S11](runs/pictures/final_small.png)
 
 RTL is frozen at commit 4fdcd12, with the outline of 217.188 x 144.720 um
 (`doc/plan.rst`, RTL freeze).
@@ -35,13 +35,47 @@ output keeps release 1.0's value relative to the domain reset; the reset acts
 one edge later after the pin, and the outputs are defined from the fourth
 clock edge of a reset instead of the third (`doc/interface.rst`, Resets).
 
-@RELEASE_RUN@
+Run S11 made release 1.1 in one folder, pinned to 8 flow threads. It began as
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit b803149 with
+`build/` empty: release 1.0's flow, views and sign-off ran unchanged (`SIGNOFF
+PASS`, 29 checks, with the committed views of release 1.0 rebuilt byte for
+byte, and every stage equal to S10). The clone was brought forward to the ECO
+script of commit 410117b before its ECO stages began, and after trial T7 showed
+a hold miss that this script mends, its make was stopped in the ECO's routing
+and the remaining steps of the recipe ran by hand in the same folder: `make
+eco1 eco1-views`, `make eco1-signoff SIGNOFF_FLAGS=--record` at commit ddbfa93
+(the views just built, committed), the own scripts on both layouts and the
+ECO's proofs at 0d1dc0d, and `signoff run signoff/rmt_eco1.toml --release`.
+The ECO's sign-off ended in `SIGNOFF PASS` (30 checks) and so did its
+release run; every own script passed on release 1.1. A single `make signoff`
+from a clean checkout of the release commit was not run (Open items). Every
+figure of release 1.1 below comes from S11, and `runs/release_1_1.rst` records
+it.
 
 | Figure | Release 1.0 (S10) | Release 1.1 (S11) |
 |---|---|---|
-@BEFORE_AFTER@
+| Setup at SS, `func` | +8.5 ps | +8.7 ps |
+| Hold, worst corner | +3.7 ps (FF) | +2.6 ps (FF) |
+| `shift` setup at SS | +7.15 ns | +7.15 ns |
+| Port skew at port registers (44.5 ps allowed) | 35.4 ps | 35.5 ps |
+| Clock-pin slew at TT (60 ps allowed) | 42.3 ps | 42.3 ps |
+| Views check, a corner | 1,164 of 1,172 checks within 5 ps, output hold not judged (222 outputs over at SS) | 1,394 of 1,394 within 5 ps, output hold judged; largest 3.6 ps |
+| Handshake outputs with one clock-to-output path | 0 of 37 | 37 of 37 |
+| Synthesized cells | 58,484 | 58,539 |
+| Placed cells | 68,914 | 69,049 |
+| Registers | 8,977 | 9,015 |
+| Power at TT, workload | 82.7 mW (2.27 leakage) | 82.8 mW (2.27 leakage) |
+| Static IR drop | 2.04% | 2.04% |
+| DRC, LVS | clean | clean |
 
-@FROZEN@
+The `frozen` check kept ports, pins, pin order, outline, placement and clock
+tree against release 1.0's final database, with each new register and each
+removed cell listed under `except` with its reason (`signoff/rmt_eco1.toml`):
+172 cells added (37 pin registers, 2 reset flops, their gates, inverters and
+buffers, 15 input buffers, and 4 buffers of the ECO's repair), 37 removed (the
+gates that ANDed a register with the reset for a port alone, the buffers that
+fed only them, and the engine's response register), 3 resized by the swap
+stage, 0 moved, and 490 nets routed again.
 
 ## Release 1.0
 
@@ -141,6 +175,14 @@ models, and ImageMagick for `make pictures`.
 
 ## Open items
 
+- Release 1.1 was made by one run, S11, in one folder, but not by a single
+  `make signoff` from a clean checkout of one commit: the clone moved forward
+  from b803149 to 410117b before its ECO stages, the recipe was stopped once
+  and its remaining steps ran by hand, and the own scripts and ECO proofs ran
+  at 0d1dc0d (README, Release 1.1). Release 1.0's stages, views and sign-off
+  have the same inputs in every one of these commits. A confirming run of
+  `make signoff` from a clean checkout of the release commit is the next
+  work.
 - The `rtl` check proves every output and 9,271 of 9,275 register next
   states (run S10, commit ef1f7e4). The four left are bits 1 to 4 of `u_regs.increment` for the
   unexpected-acknowledgement counter, the population count of 24 events.
@@ -198,7 +240,7 @@ models, and ImageMagick for `make pictures`.
 - The testbench does not check the early clear of `fab_req_valid`,
   `miss_valid` and `cmd_rsp_valid`, since the interface allows them at R+1;
   the proofs of the patched units do.
-- @AWAY@ of the 37 pin registers sit more than 10 um from their pins, beside the register
+- 21 of the 37 pin registers sit more than 10 um from their pins, beside the register
   whose clock leaf they share, where their register's setup slack or the
   clock tree allows no nearer place (`runs/release_1_1.rst`).
 - One SPEF serves every corner, since the kit's extraction rules hold one RC
