@@ -52,9 +52,12 @@ folder::
    make eco1-own-checks eco1-proof               (0d1dc0d)
    signoff run signoff/rmt_eco1.toml --release
 
-The ECO's sign-off::
+The ECO's sign-off, and then its release run on the same build::
 
    SIGNOFF PASS rmt_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS rmt_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The records of the run are commit 5bcc999, which is release 1.1.
 
 The ECO script added 172 cells and removed 37. Of the 37 pin registers, 16 sit
 within 10 um of their pins and 21 further away, beside the register that they

@@ -18,7 +18,7 @@ RTL is frozen at commit 4fdcd12, with the outline of 217.188 x 144.720 um
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with ECO 1, made on release 1.0's final database
+Release 1.1 is commit 5bcc999: release 1.0 with ECO 1, made on release 1.0's final database
 as the specification's sign-off rules give it. Each handshake output
 (`chkN_ready`, `vrdN_valid`, `cmd_ready`, `cmd_rsp_valid`, `miss_valid`,
 `fill_ready`, `fab_req_valid`, `apb_ready`) now comes straight from a
@@ -46,8 +46,9 @@ and the remaining steps of the recipe ran by hand in the same folder: `make
 eco1 eco1-views`, `make eco1-signoff SIGNOFF_FLAGS=--record` at commit ddbfa93
 (the views just built, committed), the own scripts on both layouts and the
 ECO's proofs at 0d1dc0d, and `signoff run signoff/rmt_eco1.toml --release`.
-The ECO's sign-off ended in `SIGNOFF PASS` (30 checks) and so did its
-release run; every own script passed on release 1.1. A single `make signoff`
+The ECO's sign-off ended in `SIGNOFF PASS` (30 checks), its release run in
+`SIGNOFF PASS` under the release bars (31 checks, the recorded figures within
+2%), and every own script passed on release 1.1. A single `make signoff`
 from a clean checkout of the release commit was not run (Open items). Every
 figure of release 1.1 below comes from S11, and `runs/release_1_1.rst` records
 it.
