@@ -91,6 +91,7 @@ puts "eco: synthesis of the patched RTL adds [llength $added] registers and drop
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
+set dropped_in_db [lmap name $dropped {db_name $name}]
 
 proc master {inst} {
   return [[$inst getMaster] getName]
@@ -415,14 +416,15 @@ proc clock_arrival {inst} {
 }
 
 # A pin register follows, in its scan chain, the nearest register on the same ungated clock that is clocked within
-# 12 ps of the mean of the input port registers (those behind buffers alone), and takes that register's clock leaf and scan enable, so that it is
-# clocked like the port registers, which the sign-off holds to a common arrival. In trial run T5 pin registers on
-# their frozen register's leaf, up to 139 um away, reached 189 ps of clock slew at TT (60 allowed) and 59 ps of port
-# skew at SS (44.5 allowed); in T6, on the leaf of the nearest register of any kind, 65 ps of port skew.
+# 12 ps of the mean of the input port registers (those behind buffers alone), and takes that register's clock leaf
+# and scan enable, so that it is clocked like the port registers, which the sign-off holds to a common arrival. In
+# trial run T5 pin registers on their frozen register's leaf, up to 139 um away, reached 189 ps of clock slew at TT
+# (60 allowed) and 59 ps of port skew at SS (44.5 allowed); in T6, on the leaf of the nearest register of any kind,
+# 65 ps of port skew.
 set registers {}
 set port_arrivals {}
 foreach inst [$block getInsts] {
-  if {![is_register $inst] || [regexp {u_sync|rst_n_held} [$inst getName]] || [$inst getName] in [lmap name $dropped {db_name $name}]} continue
+  if {![is_register $inst] || [regexp {u_sync|rst_n_held} [$inst getName]] || [$inst getName] in $dropped_in_db} continue
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL"} continue
   set root [clock_root $clock]
@@ -432,22 +434,18 @@ foreach inst [$block getInsts] {
     dict lappend port_arrivals $root $arrival
   }
 }
+set port_means {}
+dict for {root values} $port_arrivals {
+  dict set port_means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "eco: %d input port registers on %s, clocked at %.1f ps on average at SS" [llength $values] $root [dict get $port_means $root]]
+}
 set leaders {}
 foreach item $registers {
   lassign $item inst root arrival
   # a clock with no input port register behind buffers alone (the APB clock) takes any register of its own
-  if {![dict exists $port_arrivals $root]} {
-    lappend leaders [list {*}[location_of $inst] $inst $root]
-    continue
-  }
-  set values [dict get $port_arrivals $root]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  if {abs($arrival - $mean) <= 12.0} {
+  if {![dict exists $port_means $root] || abs($arrival - [dict get $port_means $root]) <= 12.0} {
     lappend leaders [list {*}[location_of $inst] $inst $root]
   }
-}
-dict for {root values} $port_arrivals {
-  puts [format "eco: %d input port registers on %s, clocked at %.1f ps on average at SS" [llength $values] $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 puts "eco: [llength $leaders] registers to follow"
 set led {}
@@ -471,8 +469,9 @@ proc nearest_leader {x y root} {
   return $best
 }
 
-# A pin register goes as near its pin as the setup slack at the frozen register's input allows, since its input
-# is that register's input plus a gate and the wire between them. In trial run T1, with every pin register at its pin,
+# A pin register's leader is sought near the point between its frozen register and its pin that the setup slack at
+# the frozen register's input allows, since the pin register's input is that register's input plus a gate and the
+# wire between them. In trial run T1, with every pin register at its pin,
 # a gate and four buffers over 184 um cost 150 ps at SS (0.8 ps a micron), and chk0_ready missed setup by 53 ps.
 set wire_ps_per_um 1.0
 set gate_reserve_ps 60.0
@@ -495,8 +494,7 @@ foreach {port name domain} $ports {
   set share [expr {$distance > $reach ? $reach / $distance : 1.0}]
   set x [expr {round($rx + $share * ($px - $rx))}]
   set y [expr {round($ry + $share * ($py - $ry))}]
-  set dropped_names [lmap dropped_name $dropped {db_name $dropped_name}]
-  set in_place [expr {[$frozen getName] in $dropped_names}]
+  set in_place [expr {[$frozen getName] in $dropped_in_db}]
   if {$in_place} {
     set leader $frozen
   } else {

@@ -51,9 +51,12 @@ The ECO's sign-off ended in `SIGNOFF PASS` (30 checks), its release run in
 2%), and every own script passed on release 1.1. A single `make signoff`
 from a clean checkout of the release commit was not run (Open items). Every
 figure of release 1.1 below comes from S11, and `runs/release_1_1.rst` records
-it.
+it. The commit after the release computes the ECO script's list of dropped
+registers and the port registers' mean clock arrival once instead of in every
+loop; rerun on S11's databases up to legalization, it made the same 136
+decisions, line for line, as S11's ECO session.
 
-| Figure | Release 1.0 (S10) | Release 1.1 (S11) |
+| Figure | Release 1.0 (S10, ef1f7e4) | Release 1.1 (S11: ECO script of 410117b, sign-off at ddbfa93, own scripts at 0d1dc0d) |
 |---|---|---|
 | Setup at SS, `func` | +8.5 ps | +8.7 ps |
 | Hold, worst corner | +3.7 ps (FF) | +2.6 ps (FF) |
