@@ -72,6 +72,11 @@ decisions, line for line, as S11's ECO session.
 | Static IR drop | 2.04% | 2.04% |
 | DRC, LVS | clean | clean |
 
+Closed in release 1.1: a single clock-to-output path on every handshake
+output, the views check with output hold judged at every corner, and the four
+inputs that release 1.0's models mistimed; the views check's two rows have
+left `signoff/pending`. Open: the items listed at the end.
+
 The `frozen` check kept ports, pins, pin order, outline, placement and clock
 tree against release 1.0's final database, with each new register and each
 removed cell listed under `except` with its reason (`signoff/rmt_eco1.toml`):
@@ -193,15 +198,17 @@ models, and ImageMagick for `make pictures`.
   Synthesis builds that count as an adder tree of another shape than the RTL's
   sum of six nibble counts, and the check's SAT step reaches its conflict limit
   before it can match them. They rest on 64 random runs of 20,000 cycles, which
-  found no difference. This is not a full proof.
+  found no difference. This is not a full proof. Release 1.1 leaves the same
+  four bits (4 of 28,776 compare points, run S11).
 - The DRC deck ran on 66 of the die's 330 windows, as `signoff` draws them
-  (run S10).
+  (runs S10 and S11).
 - The limits name a planned size of 96,000 cells, twice the specification's
   estimate of about 48,000; it stands in `signoff/pending`. The design has
   58,484 cells after synthesis (run S10), over the estimate, with its full function
   (`doc/plan.rst`, Size by unit).
 - Mutants 13, 25 and 99 survive the bench in run S10, for the reasons in
-  `runs/bench.rst`.
+  `runs/bench.rst`. On release 1.1's patched RTL the same three faults survive
+  as mutants 13, 26 and 99 (run S11): 28 of 30 and 19 of 20 caught.
 - `make model` fails on one fault run, `queued-fill-not-joined`, which stops
   on another ownership assertion than the one it expects (run Q1, commit
   64cb867, `runs/model.rst`).
