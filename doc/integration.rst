@@ -9,11 +9,12 @@ the north edge, the security processor, the table walker and APB on the west
 edge, and the tester on the east edge. What each pin carries, and the
 protocols and registers behind it, are given in the interface specification.
 
-Release 1.1 (run S11) is the hand-off. It is release 1.0 (commit ef1f7e4, run
-S10) with ECO 1, which drives each handshake output straight from a flip-flop
-and puts a buffer beside every input whose first cell stood more than 40 um from
-its pin, on release 1.0's database; no pin, the outline, no placed cell of
-release 1.0 but the 37 removed gates and buffers, and no cell of the clock tree
+Release 1.1 (commit 0069911, runs S11 and S12, which gave the same figures)
+is the hand-off. It is release 1.0 (commit ef1f7e4, run S10) with ECO 1,
+which drives each handshake output straight from a flip-flop and puts a
+buffer beside every input whose first cell stood more than 40 um from its pin,
+on release 1.0's database; no pin, the outline, no placed cell of release 1.0
+but the 37 removed gates and buffers, and no cell of the clock tree
 changed (run record Release 1.1). Figures named for run S10 are release 1.0's
 and stand for release 1.1 where the ECO did not touch them; run S11's are
 named where it did. Every position

@@ -27,6 +27,30 @@ so the views now include an early library for each corner. The ECO script also p
 a buffer beside each input whose first cell stood more than 40 um from its
 pin, the distance at which the wire's Elmore delay reaches half the 5 ps bar.
 
+Run S12
+-------
+
+Release 1.1 is commit 0069911. Run S12 cloned it afresh with ``build/`` empty
+and ran ``make signoff``, pinned to 8 flow threads (cores 0 to 7) and 12
+sign-off jobs, with an empty home folder. The make exited 0 after 2 h 34 min::
+
+   SIGNOFF PASS rmt: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rmt_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.0's committed views were rebuilt byte for byte, and so were release
+1.1's under ``views/eco1/`` (the ``rebuilt`` check); both ``record`` checks
+found the figures of ``runs/signoff.csv``. The own scripts passed on both
+layouts and the ECO's 12 proofs and 17 planted faults gave their expected
+results, as in S11 below. The ECO session read release 1.0's database at
++6.34 ps of setup and +3.74 ps of hold against the sign-off's +8.48 and
++3.74 ps, and its log equals S11's line for line apart from run times; the
+ECO's final DEF and layout picture equal S11's, and every figure of the two
+sign-off reports equals S11's apart from the simulator's run time. Then, on
+the same build::
+
+   signoff run signoff/rmt_eco1.toml --release
+   SIGNOFF PASS rmt_eco1: 31 passed; not applicable: antenna, levels, faults
+
 Run S11
 -------
 
@@ -57,7 +81,8 @@ The ECO's sign-off, and then its release run on the same build::
    SIGNOFF PASS rmt_eco1: 30 passed; not applicable: antenna, levels, faults, record
    SIGNOFF PASS rmt_eco1: 31 passed; not applicable: antenna, levels, faults
 
-The records of the run are commit 5bcc999, which is release 1.1.
+The records of S11 are commit 5bcc999. S11 was not one ``make signoff`` from
+one commit, which S12 above is.
 
 The ECO script added 172 cells and removed 37. Of the 37 pin registers, 16 sit
 within 10 um of their pins and 21 further away, beside the register that they
@@ -90,7 +115,7 @@ Before and after
 
    * - Figure
      - Release 1.0 (S10)
-     - Release 1.1 (S11)
+     - Release 1.1 (S12; S11 the same)
    * - Setup at SS, ``func``
      - +8.5 ps
      - +8.7 ps
@@ -128,12 +153,16 @@ pins, pin order, outline, placement, clock tree) with the exceptions of
 What was not run or did not pass
 --------------------------------
 
-- A single ``make signoff`` from a clean checkout of the release commit was
-  not run, as described above.
-- The sign-off's release run of ``rmt_eco1`` read the rows that S11 itself
-  recorded in ``runs/signoff.csv``.
-- Hold at FF fell from +3.7 to +2.6 ps, on the input path from
-  ``apb_wdata[23]`` to ``u_apb.req_wdata[23]``; its cause was not traced.
+- The sign-off's release runs of ``rmt_eco1`` in S11 and S12 read the rows
+  that S11 recorded in ``runs/signoff.csv``.
+- Hold at FF fell from +3.7 to +2.6 ps. The worst hold path of release 1.1
+  runs from ``fab_req_ready[8]`` to ``u_fabric_if.taken_q[8]``, which read
+  +4.9 ps in release 1.0 (S12's reports at FF). The ECO hung the pin register
+  of ``fab_req_valid[23]`` on the same clock leaf,
+  ``clkbuf_leaf_245_clk_regs``, whose load rose from 6.8 to 9.8 fF: the
+  capturing clock arrives 1.9 ps later and its slew rises from 11.1 to
+  13.7 ps, which adds 0.5 ps of hold time, while the data arrives at the same
+  time within 0.2 ps. It passes; no repair was made.
 - In test mode a pin register clears one edge after the reset pin (review rows
   EC2 and EC6), and both resets falling together still let ``apb_slverr``
   change inside the APB reset (EC4).

@@ -231,6 +231,16 @@ parasitics. A dash means that the stage was not reached.
      - 0
      - 9,698 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
      - Release 1.1
+   * - S12
+     - 0069911 fresh clone
+     - ``make signoff`` in one run: release 1.0 and ECO 1 to GDS, both views, both complete sign-offs, own scripts and proofs; then ``--release`` of ``rmt_eco1``
+     - +8.7
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 9,698 cells and 11,236 SRAMs (die 217.2 x 144.7 um)
+     - Release 1.1
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).

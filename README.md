@@ -11,14 +11,14 @@ sharer cluster, waits for the page's earlier writes to commit, and then writes
 the new owner. It is a flat ASAP7 block at 1.125 GHz (889 ps, SS 0.63 V
 100 C), signed off in the modes `func` and `shift`.
 
-![Routed layout of release 1.1, run S11](runs/pictures/final_small.png)
+![Routed layout of release 1.1, run S11 (S12's picture is the same file)](runs/pictures/final_small.png)
 
 RTL is frozen at commit 4fdcd12, with the outline of 217.188 x 144.720 um
 (`doc/plan.rst`, RTL freeze).
 
 ## Release 1.1
 
-Release 1.1 is commit 5bcc999: release 1.0 with ECO 1, made on release 1.0's final database
+Release 1.1 is commit 0069911: release 1.0 with ECO 1, made on release 1.0's final database
 as the specification's sign-off rules give it. Each handshake output
 (`chkN_ready`, `vrdN_valid`, `cmd_ready`, `cmd_rsp_valid`, `miss_valid`,
 `fill_ready`, `fab_req_valid`, `apb_ready`) now comes straight from a
@@ -35,31 +35,28 @@ output keeps release 1.0's value relative to the domain reset; the reset acts
 one edge later after the pin, and the outputs are defined from the fourth
 clock edge of a reset instead of the third (`doc/interface.rst`, Resets).
 
-Run S11 made release 1.1 in one folder, pinned to 8 flow threads. It began as
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit b803149 with
-`build/` empty: release 1.0's flow, views and sign-off ran unchanged (`SIGNOFF
-PASS`, 29 checks, with the committed views of release 1.0 rebuilt byte for
-byte, and every stage equal to S10). The clone was brought forward to the ECO
-script of commit 410117b before its ECO stages began, and after trial T7 showed
-a hold miss that this script mends, its make was stopped in the ECO's routing
-and the remaining steps of the recipe ran by hand in the same folder: `make
-eco1 eco1-views`, `make eco1-signoff SIGNOFF_FLAGS=--record` at commit ddbfa93
-(the views just built, committed), the own scripts on both layouts and the
-ECO's proofs at 0d1dc0d, and `signoff run signoff/rmt_eco1.toml --release`.
-The ECO's sign-off ended in `SIGNOFF PASS` (30 checks), its release run in
-`SIGNOFF PASS` under the release bars (31 checks, the recorded figures within
-2%), and every own script passed on release 1.1. A single `make signoff`
-from a clean checkout of the release commit was not run (Open items). Every
-figure of release 1.1 below comes from S11, and `runs/release_1_1.rst` records
-it. The commit after the release computes the ECO script's list of dropped
-registers and the port registers' mean clock arrival once instead of in every
-loop; rerun on S11's databases up to legalization, it made the same 136
-decisions, line for line, as S11's ECO session.
+Run S12 made release 1.1 from a fresh clone of commit 0069911 with `build/`
+empty, pinned to 8 flow threads and 12 sign-off jobs: `make signoff` exited 0
+after 2 h 34 min. It built release 1.0 to GDS with its views and ran its
+sign-off (`SIGNOFF PASS`, 30 checks, the committed views of release 1.0
+rebuilt byte for byte and its recorded figures unchanged), then ECO 1 on that
+database, the ECO's views (equal to the committed `views/eco1/`) and its
+sign-off (`SIGNOFF PASS`, 31 checks, the recorded figures among them), every
+own script on both layouts and the ECO's proofs. `signoff run
+signoff/rmt_eco1.toml --release` then passed on the same build (`SIGNOFF
+PASS`, 31 checks under the release bars).
+Each figure of S12 equals run S11's, which built the committed views of
+release 1.1 and wrote its rows of `runs/signoff.csv`; S11 had moved its clone
+forward before the ECO stages and run their last steps by hand, and S12
+repeats it from one commit (`runs/release_1_1.rst`). The ECO session of S12,
+with the script's lists computed once (commit 7b4d8b0), logged the same lines
+as S11's apart from run times. Every figure of release 1.1 below comes from
+S12.
 
-| Figure | Release 1.0 (S10, ef1f7e4) | Release 1.1 (S11: ECO script of 410117b, sign-off at ddbfa93, own scripts at 0d1dc0d) |
+| Figure | Release 1.0 (S10, ef1f7e4) | Release 1.1 (S12, 0069911; S11 gave the same) |
 |---|---|---|
 | Setup at SS, `func` | +8.5 ps | +8.7 ps |
-| Hold, worst corner | +3.7 ps (FF) | +2.6 ps (FF) |
+| Hold, worst corner | +3.7 ps (FF) | +2.6 ps (FF, `fab_req_ready[8]`; cause in `runs/release_1_1.rst`) |
 | `shift` setup at SS | +7.15 ns | +7.15 ns |
 | Port skew at port registers (44.5 ps allowed) | 35.4 ps | 35.5 ps |
 | Clock-pin slew at TT (60 ps allowed) | 42.3 ps | 42.3 ps |
@@ -163,7 +160,7 @@ models, and ImageMagick for `make pictures`.
 | `make mutants` | the mutant check through `signoff` |
 | `make model` | the two Murphi models and their fault variants (outside CI, about 9 minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages; each is redone when the content of its inputs changes (`eco` is the split and threshold-voltage repair after routing) |
-| `make signoff` | release 1.0's flow to GDS, its views and complete `signoff` run, then ECO 1 on its database with the ECO's views and `signoff` run, then the project's own scripts on both layouts and the ECO's proofs (about three and a half hours on 8 cores); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | release 1.0's flow to GDS, its views and complete `signoff` run, then ECO 1 on its database with the ECO's views and `signoff` run, then the project's own scripts on both layouts and the ECO's proofs (2 h 34 min in run S12, 8 flow threads and 12 sign-off jobs); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make eco1`, `make eco1-views`, `make eco1-signoff`, `make eco1-own-checks`, `make eco1-proof` | the parts of ECO 1: its layout from release 1.0's final database and sign-off, its views in `build/eco/views/` and `build/eco/views_min/`, its sign-off, the own scripts on its layout and patched RTL, and the proofs of the patched units |
 | `make own-checks`, `make own-faults` | the project's own scripts, and each of them failing on a planted fault |
 | `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF abstract, Liberty at SS, TT and FF for `func`, netlists with and without supplies, SPEF and the SDC of each mode, and in `build/views_min/` the early library of each corner for min analysis; `make signoff` runs it first, and the sign-off compares the committed `views/` with it |
@@ -184,14 +181,6 @@ models, and ImageMagick for `make pictures`.
 
 ## Open items
 
-- Release 1.1 was made by one run, S11, in one folder, but not by a single
-  `make signoff` from a clean checkout of one commit: the clone moved forward
-  from b803149 to 410117b before its ECO stages, the recipe was stopped once
-  and its remaining steps ran by hand, and the own scripts and ECO proofs ran
-  at 0d1dc0d (README, Release 1.1). Release 1.0's stages, views and sign-off
-  have the same inputs in every one of these commits. A confirming run of
-  `make signoff` from a clean checkout of the release commit is the next
-  work.
 - The `rtl` check proves every output and 9,271 of 9,275 register next
   states (run S10, commit ef1f7e4). The four left are bits 1 to 4 of `u_regs.increment` for the
   unexpected-acknowledgement counter, the population count of 24 events.
@@ -199,16 +188,16 @@ models, and ImageMagick for `make pictures`.
   sum of six nibble counts, and the check's SAT step reaches its conflict limit
   before it can match them. They rest on 64 random runs of 20,000 cycles, which
   found no difference. This is not a full proof. Release 1.1 leaves the same
-  four bits (4 of 28,776 compare points, run S11).
+  four bits (4 of 28,776 compare points, runs S11 and S12).
 - The DRC deck ran on 66 of the die's 330 windows, as `signoff` draws them
-  (runs S10 and S11).
+  (runs S10, S11 and S12).
 - The limits name a planned size of 96,000 cells, twice the specification's
   estimate of about 48,000; it stands in `signoff/pending`. The design has
   58,484 cells after synthesis (run S10), over the estimate, with its full function
   (`doc/plan.rst`, Size by unit).
 - Mutants 13, 25 and 99 survive the bench in run S10, for the reasons in
   `runs/bench.rst`. On release 1.1's patched RTL the same three faults survive
-  as mutants 13, 26 and 99 (run S11): 28 of 30 and 19 of 20 caught.
+  as mutants 13, 26 and 99 (runs S11 and S12): 28 of 30 and 19 of 20 caught.
 - `make model` fails on one fault run, `queued-fill-not-joined`, which stops
   on another ownership assertion than the one it expects (run Q1, commit
   64cb867, `runs/model.rst`).
