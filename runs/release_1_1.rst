@@ -114,8 +114,8 @@ Before and after
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (S10)
-     - Release 1.1 (S12; S11 the same)
+     - Release 1.0 (S10, commit ef1f7e4)
+     - Release 1.1 (S12, commit 0069911; S11 the same)
    * - Setup at SS, ``func``
      - +8.5 ps
      - +8.7 ps

@@ -69,13 +69,14 @@ S12.
 | Static IR drop | 2.04% | 2.04% |
 | DRC, LVS | clean | clean |
 
-Closed in release 1.1: a single clock-to-output path on every handshake
-output, the views check with output hold judged at every corner, and the four
-inputs that release 1.0's models mistimed; the views check's two rows have
-left `signoff/pending`. Open: the items listed at the end.
+Closed in release 1.1 (run S12, commit 0069911): a single clock-to-output
+path on every handshake output, the views check with output hold judged at
+every corner, and the four inputs that release 1.0's models mistimed; the
+views check's two rows have left `signoff/pending`. Open: the items listed at
+the end.
 
-The `frozen` check kept ports, pins, pin order, outline, placement and clock
-tree against release 1.0's final database, with each new register and each
+The `frozen` check of run S12 (commit 0069911; S11 the same) kept ports, pins,
+pin order, outline, placement and clock tree against release 1.0's final database, with each new register and each
 removed cell listed under `except` with its reason (`signoff/rmt_eco1.toml`):
 172 cells added (37 pin registers, 2 reset flops, their gates, inverters and
 buffers, 15 input buffers, and 4 buffers of the ECO's repair), 37 removed (the
@@ -188,16 +189,18 @@ models, and ImageMagick for `make pictures`.
   sum of six nibble counts, and the check's SAT step reaches its conflict limit
   before it can match them. They rest on 64 random runs of 20,000 cycles, which
   found no difference. This is not a full proof. Release 1.1 leaves the same
-  four bits (4 of 28,776 compare points, runs S11 and S12).
+  four bits (4 of 28,776 compare points, run S12, commit 0069911; S11 the same).
 - The DRC deck ran on 66 of the die's 330 windows, as `signoff` draws them
-  (runs S10, S11 and S12).
+  (run S10, commit ef1f7e4, and run S12, commit 0069911).
 - The limits name a planned size of 96,000 cells, twice the specification's
   estimate of about 48,000; it stands in `signoff/pending`. The design has
-  58,484 cells after synthesis (run S10), over the estimate, with its full function
+  58,484 cells after synthesis (run S10, commit ef1f7e4) and release 1.1
+  58,539 (run S12, commit 0069911), over the estimate, with its full function
   (`doc/plan.rst`, Size by unit).
 - Mutants 13, 25 and 99 survive the bench in run S10, for the reasons in
   `runs/bench.rst`. On release 1.1's patched RTL the same three faults survive
-  as mutants 13, 26 and 99 (runs S11 and S12): 28 of 30 and 19 of 20 caught.
+  as mutants 13, 26 and 99 (run S12, commit 0069911; S11 the same): 28 of 30
+  and 19 of 20 caught.
 - `make model` fails on one fault run, `queued-fill-not-joined`, which stops
   on another ownership assertion than the one it expects (run Q1, commit
   64cb867, `runs/model.rst`).
@@ -210,7 +213,9 @@ models, and ImageMagick for `make pictures`.
   counters (`doc/plan.rst`, Clock tree). A step that cut late upper nets in two
   lowered it by 4 ps but cost 20 ps of setup on run S6's placement, and was
   left out. Port skew is 35.4 ps of the 44.5 ps allowed in S10 (S7: 25.0 ps),
-  since moving late port registers a whole tree level up overshoots.
+  since moving late port registers a whole tree level up overshoots. Release
+  1.1 reads 93.7 ps of clock skew and 35.5 ps of port skew (run S12, commit
+  0069911).
 - The swap stage's own report after its swaps read -927.6 ps in runs S8 to
   S10. The cause is the timer's: `replace_cell` and single-pin slack queries
   left three swapped registers with a stored required time of 0, which
@@ -242,7 +247,8 @@ models, and ImageMagick for `make pictures`.
   the proofs of the patched units do.
 - 21 of the 37 pin registers sit more than 10 um from their pins, beside the register
   whose clock leaf they share, where their register's setup slack or the
-  clock tree allows no nearer place (`runs/release_1_1.rst`).
+  clock tree allows no nearer place (run S12, commit 0069911; S11 the same;
+  `runs/release_1_1.rst`).
 - One SPEF serves every corner, since the kit's extraction rules hold one RC
   corner, and the models carry leakage but no internal or switching power.
 - The SPEF item above stands in `signoff/pending` as the project's own row
