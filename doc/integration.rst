@@ -9,28 +9,35 @@ the north edge, the security processor, the table walker and APB on the west
 edge, and the tester on the east edge. What each pin carries, and the
 protocols and registers behind it, are given in the interface specification.
 
-Release 1.1 (commit 0069911, runs S11 and S12, which gave the same figures)
-is the hand-off. It is release 1.0 (commit ef1f7e4, run S10) with ECO 1,
-which drives each handshake output straight from a flip-flop and puts a
-buffer beside every input whose first cell stood more than 40 um from its pin,
-on release 1.0's database; no pin, the outline, no placed cell of release 1.0
-but the 37 removed gates and buffers, and no cell of the clock tree
-changed (run record Release 1.1). Figures named for run S10 are release 1.0's
-and stand for release 1.1 where the ECO did not touch them; run S11's are
-named where it did. Every position
-in this document was read from the routed database, and every measured figure
-comes from the sign-off report, unless another source is named.
+Release 1.3 (commit 175409c, run S13) is the hand-off. It is release 1.2
+(the same commit and run) with ECO 3, a fix in the metal layers alone on
+release 1.2's spare cells, and release 1.2 is release 1.1 (commit 0069911,
+runs S11 and S12, which gave the same figures) with ECO 2, which added spare
+cells in sites that fill held. Release 1.1 is release 1.0 (commit ef1f7e4,
+run S10) with ECO 1, which drives each handshake output straight from a
+flip-flop and puts a buffer beside every input whose first cell stood more
+than 40 um from its pin, on release 1.0's database; no pin, the outline, no
+placed cell of release 1.0 but the 37 removed gates and buffers, and no cell
+of the clock tree changed (run record Release 1.1). ECO 2 and ECO 3 changed
+no pin, the outline, no functional cell and no cell of the clock tree (run
+records Release 1.2 and Release 1.3). Figures named for run S10 are release
+1.0's and stand for the later releases where the ECOs did not touch them; run
+S11's are named where ECO 1 did, and run S13's where ECO 2 or ECO 3 did.
+Every position in this document was read from the routed database, and every
+measured figure comes from the sign-off report, unless another source is
+named.
 
 Hand-off files
 --------------
 
-The hand-off views of release 1.1 are written by ``make eco1-views`` from the
+The hand-off views of release 1.3 are written by ``make eco3-views`` from the
 ECO's final database, and ``make signoff`` builds them before the ECO's
 sign-off judges the block. The abstract and the timing models are committed
-under ``views/eco1/`` and the early libraries under ``views/eco1/min/``, and
+under ``views/eco3/`` and the early libraries under ``views/eco3/min/``, and
 the sign-off checks that the committed files equal the ones just built. The
-other views are left in ``build/eco/views/`` of the run. Release 1.0's views
-stay in ``views/`` as they were released.
+other views are left in ``build/eco3/views/`` of the run. The views of the
+earlier releases stay as they were released: release 1.0's in ``views/``,
+release 1.1's in ``views/eco1/`` and release 1.2's in ``views/eco2/``.
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +104,10 @@ output hold, by 9 to 23 ps at SS on run S10's database.
 The project's own check of the views reads each model, with its early library,
 in a one-cell top and compares every port's setup and hold slack with flat
 timing of the routed block under the same constraints. On release
-1.1's views every port agrees within 5 ps at every corner, outputs' hold
+1.3's views every port agrees within 5 ps at every corner, outputs' hold
 included: 1,394 checks a corner, the largest difference 3.6 ps (the output hold
-of ``vrd2_data[1]`` at FF, run S11). Release 1.0's models differed on four
+of ``vrd2_data[1]`` at FF, run S13), as on release 1.1's (run S11) and
+release 1.2's (run S13). Release 1.0's models differed on four
 inputs, by up to 18.5 ps at SS, whose first cells stood 80 to 146 um from their
 pins; ECO 1 put a buffer beside each of the 15 inputs whose first cell stood
 more than 40 um away.
@@ -669,22 +677,26 @@ Spare cells and the revision
 ----------------------------
 
 Release 1.2 adds spare cells for the chip's metal-only fixes, and release 1.3
-is the first such fix. Neither is the hand-off until it is released; the
-figures here come from trial runs U3 and V6 (run record ECO 2 and ECO 3 trial
-runs).
+is the first such fix. The figures here come from run S13, commit 175409c,
+which made both releases (run records Release 1.2 and Release 1.3).
 
 The block holds 82 groups of spare cells on a 16 um lattice, each with two
 ``INVx2``, a ``BUFx4``, a ``NAND2x2``, a ``NOR2x2``, an ``AOI21x1``, an
 ``OAI21x1``, an ``XOR2x2``, an ``SDFHx1`` and a ``TIELOx1`` and ``TIEHIx1``
-that hold every input (all LVT). Every standard cell has a complete group
-within 27.1 um (Manhattan, to the farthest member). The members are named
+that hold every input (all LVT). In release 1.2 every standard cell has a
+complete group within 27.1 um (Manhattan, to the farthest member). The members are named
 ``spare_G_FUNCTION`` and are ``dont_touch``, the tie nets are ``spare_G_lo``
 and ``spare_G_hi``, and the registers are outside the scan chains with their
 clock pins tied low. A fix connects a member's inputs to functional nets in
 place of its tie net, and a register's clock pin to the nearest clock leaf.
-Release 1.3 uses members of two groups (``spare_70`` and ``spare_76``) and
+Release 1.3 uses nine members of two groups (``spare_70`` and ``spare_76``) and
 changes the masks M1 to M5 and V1 to V4. V0, V5 to V9 and M6 to M9 are
-release 1.2's (run V6).
+release 1.2's. For the chip's ECO planning: 893 of the 902 spares are free,
+and 80 of the 82 groups complete. Around the APB completer and the register
+file's read data, 320 cells have no complete free group within 30 um, the
+farthest 39.1 um away (``output557``); a fix there takes a group up to 39.1 um
+away, or the members of the two used groups that are still free; ``make
+spare-reach`` measures the free groups' reach on a final database.
 
 ``ID[7:0]`` holds the revision. Releases 1.0 to 1.2 read 0x01 and release 1.3
 reads 0x02 (``ID`` = 0x524D5402), so software can tell whether
@@ -782,7 +794,9 @@ release 1.0 (run S10: eleven chains of 556, five of 555 and chain 16 of 86),
 less the engine's response register, and the 37 pin registers and two reset
 flops of ECO 1, each behind the register it follows. A shift simulation of the
 final netlist of run S11 flushed every chain unchanged (the project's own
-check).
+check). Releases 1.2 and 1.3 keep the same chains: the 82 spare registers,
+whose clock pins are tied low, stand outside them, and the shift simulation
+of each release's final netlist in run S13 flushed every chain unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -919,7 +933,7 @@ controllers' write pipeline is sized.
 
 Commits are ignored from the edge at which a core reset takes effect until it
 ends. A later commit of a write allowed before the reset frees nothing and is
-counted in ``CNT_UNEXPECTED_COMMITS``.
+counted in ``CNT_UNEXPECTED_175409cS``.
 
 Table walker
 ~~~~~~~~~~~~

@@ -193,12 +193,14 @@ eco3-own-checks: eco3-sources
 eco3-proof:
 	sh eco/proof/run_eco3.sh $(ECO3_BUILD)/proof
 
-# maps of the spares for the run records: free ones green, those in use red
+# maps of the spares for the run records, free ones green and those in use red, and release 1.3's routed layout
 .PHONY: spare-pictures
 spare-pictures: $(eco2_flow)/6_final.odb $(eco3_flow)/6_final.odb
 	for release in eco2 eco3; do \
 	  ODB=$(BUILD)/$$release/flow/6_final.odb OUT=$(BUILD)/$$release/spares.mvg openroad -threads 1 -no_splash -exit scripts/spare_map.tcl && \
 	  convert mvg:$(BUILD)/$$release/spares.mvg runs/pictures/spares_$$release.png || exit 1; \
 	done
+	cp $(eco3_flow)/6_final.png runs/pictures/final_eco3.png
+	convert runs/pictures/final_eco3.png -resize 640x runs/pictures/final_eco3_small.png
 
 endif

@@ -302,6 +302,16 @@ parasitics. A dash means that the stage was not reached.
      - 0
      - 22 nets rewired
      - ECO 2 and ECO 3 trial runs
+   * - S13
+     - 175409c fresh clone
+     - ``make signoff SIGNOFF_FLAGS=--release`` in one run: releases 1.0 and 1.1 as S12, then ECO 2 and ECO 3 to GDS with their views, all four sign-offs under the release bars, own scripts and proofs
+     - +7.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 9,809 cells, spares included, and 11,236 SRAMs (die 217.2 x 144.7 um)
+     - Release 1.2, Release 1.3
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).

@@ -11,56 +11,77 @@ sharer cluster, waits for the page's earlier writes to commit, and then writes
 the new owner. It is a flat ASAP7 block at 1.125 GHz (889 ps, SS 0.63 V
 100 C), signed off in the modes `func` and `shift`.
 
-![Routed layout of release 1.1, run S11 (S12's picture is the same file)](runs/pictures/final_small.png)
+![Routed layout of release 1.3, run S13](runs/pictures/final_eco3_small.png)
 
 RTL is frozen at commit 4fdcd12, with the outline of 217.188 x 144.720 um
 (`doc/plan.rst`, RTL freeze).
 
-## Releases 1.2 and 1.3 (not yet released)
+## Release 1.3
 
-Release 1.1 has no spare cells, so a fix after it would need new base layers.
-ECO 2 (`eco/rmt_eco2.tcl`) adds 82 groups of spare cells to release 1.1's
-final database, each with two inverters, a buffer, NAND, NOR, AND-OR-invert,
-OR-AND-invert and XOR gates, a scan register and its own tie cells, in sites
-that fill held: 902 cells, 111.2 um2 or 1.15% of the standard-cell area, with
-every standard cell within 27.1 um of a complete group (`doc/plan.rst`, Spare
-cells). No functional cell or connection changes. That is release 1.2.
+Release 1.3 is commit 175409c: release 1.2 with ECO 3, a fix made in the
+metal layers alone on release 1.2's spare cells. `apb_slverr` now changes
+only with a completion that `apb_ready` shows, also when both reset pins fall
+together during a read and in test mode just after `presetn` rises
+(`doc/design_review.rst`, EC4 and EC6), and the identifier register's low
+byte, now the revision, reads 0x02 (`doc/interface.rst`, Registers). The RTL
+and testbench changes are the patches `eco/rmt_eco3.patch` and
+`eco/rmt_eco3_tb.patch`, applied after ECO 1's; `test=apb_slverr` fails on
+release 1.2's RTL and passes on the patched RTL and netlist, and the proofs of
+`make eco3-proof` bound the change at the ports. `eco/rmt_eco3.tcl` maps the
+change onto nine members of two spare groups and routes the 22 rewired nets,
+so no cell is added, removed or moved, fill included. The detailed router
+takes three of them to M5 (seven M5 wires of 25.9 um and 13 VIA45 cuts, 24.4
+um of it on `u_regs/_2748_`), so the masks changed are M1 to M5 and V1 to V4,
+and V0, V5 to V9 and M6 to M9 are release 1.2's (Open items).
 
-ECO 3 makes a fix in the metal layers alone on those spares, which is release
-1.3. `apb_slverr` now changes only with a completion that `apb_ready` shows,
-also when both reset pins fall together during a read and in test mode just
-after `presetn` rises (`doc/design_review.rst`, EC4 and EC6), and the
-identifier register's low byte, now the revision, reads 0x02
-(`doc/interface.rst`, Registers). The RTL and testbench changes are the
-patches `eco/rmt_eco3.patch` and `eco/rmt_eco3_tb.patch`, applied after
-ECO 1's. `eco/rmt_eco3.tcl` maps the change onto members of two spare groups
-and routes the 22 rewired nets, whose global routes stay on M2 to M4, so no
-cell is added, removed or moved. The detailed router still takes three of
-them to M5 (seven M5 wires of 25.9 um and 13 VIA45 cuts, 24.4 um of it on
-`u_regs/_2748_`), so V4 and M5 change with the lower masks, and the masks
-from V5 up are release 1.2's.
+## Release 1.2
 
-Neither is released yet: no clean `make signoff` of one commit has signed
-them off. On the development build, trial run U3 (scripts of commit 02515cd)
-gave `SIGNOFF PASS rmt_eco2` (30 passed) and run V6 (configuration of commit
-e15ca84) `SIGNOFF PASS rmt_eco3` (30 passed), and
-every own script passed on both layouts but the spare reach on release 1.3,
-which fails there as expected and is printed, not counted
-(`runs/eco2_eco3_trials.rst`):
+Release 1.2 is commit 175409c: release 1.1 with ECO 2, spare cells in the base
+layers, since release 1.1 had none and a fix after it would have needed new
+base layers. `eco/rmt_eco2.tcl` adds 82 groups of spare cells to release
+1.1's final database, each with two inverters, a buffer, NAND, NOR,
+AND-OR-invert, OR-AND-invert and XOR gates, a scan register and its own tie
+cells, in sites that fill held: 902 cells, 111.2 um2 or 1.15% of the
+standard-cell area, with every standard cell within 27.1 um of a complete
+group (`doc/plan.rst`, Spare cells). No functional cell or connection
+changes.
 
-| Figure | Release 1.1 (S12, 0069911) | ECO 2 (U3, 02515cd) | ECO 3 (V6, e15ca84) |
+Run S13 made both releases from a fresh clone of commit 175409c with `build/`
+empty and an empty home folder: `make signoff THREADS=12
+SIGNOFF_FLAGS=--release`, pinned to 8 flow threads, exited 0 after 4 h 29 min.
+It built releases 1.0 and 1.1 as run S12 did and ran their sign-offs, then
+ECO 2 and ECO 3, each on the final database of the one before, with its views
+(equal to the committed `views/eco2/` and `views/eco3/`), its sign-off under
+the release bars beside the next ECO, every own script on each layout and the
+proofs of both RTL changes:
+
+    SIGNOFF PASS rmt: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rmt_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rmt_eco2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rmt_eco3: 31 passed; not applicable: antenna, levels, faults
+
+Each of S13's 15 recorded figures for each ECO equals, to the digits
+recorded, the row of `runs/signoff.csv` that a trial run wrote (U3 for ECO 2,
+V6 for ECO 3), and each ECO's final DEF equals that run's byte for byte (`runs/release_1_2.rst`, `runs/release_1_3.rst`).
+The own spare reach check fails on release 1.3, as it must once spares are
+used, and is printed, not counted.
+
+| Figure | Release 1.1 (S12, 0069911) | Release 1.2 (S13, 175409c) | Release 1.3 (S13, 175409c) |
 |---|---|---|---|
 | Setup slack, SS, func | +8.7 ps | +7.8 ps | +7.8 ps |
 | Hold slack, FF | +2.6 ps | +3.5 ps | +3.5 ps |
 | Port skew (limit 44.5 ps) | 35.5 ps | 35.5 ps | 35.5 ps |
+| Synthesized cells | 58,539 | 58,539 | 58,585 |
 | Placed cells | 69,049 | 69,951 | 69,951 |
-| Spares, free of 902 | - | 902, reach 27.1 um | 893 (320 cells beyond 30 um of a complete free group) |
-| Power | 82.8 mW | 82.8 mW | 82.8 mW |
+| Spares free, of 902 | - | 902, every cell within 27.1 um of a complete group | 893; 320 cells beyond 30 um of a complete free group (39.1 um) |
+| Power at TT, workload | 82.8 mW | 82.8 mW | 82.8 mW |
+| Static IR drop | 2.04% | 2.04% | 2.04% |
 | Frozen: cells added, removed, moved | 172, 37, 0 | 902, 0, 0 | 0, 0, 0 |
 | Nets rerouted | 490 | 558 | 23 |
-| Masks changed | base and metal | base layers and the tie nets' metal (not held) | M1 to M5, V1 to V4 |
+| Masks changed | all | all (new base-layer cells) | M1 to M5, V1 to V4 |
+| `ID` register | 0x524D5401 | 0x524D5401 | 0x524D5402 |
 
-![Spares of ECO 3, trial run V6: free green, in use red, SRAMs grey](runs/pictures/spares_eco3.png)
+![Spares of release 1.3: free green, in use red, SRAMs grey](runs/pictures/spares_eco3.png)
 
 ## Release 1.1
 
@@ -212,7 +233,7 @@ models, and ImageMagick for `make pictures`.
 | `make eco2`, `make eco2-views`, `make eco2-signoff`, `make eco2-own-checks` | ECO 2: the spare groups on release 1.1's final database, its views in `build/eco2/views/`, its sign-off, and the own scripts on its layout with the spare reach and its planted fault |
 | `make eco3`, `make eco3-synth`, `make eco3-views`, `make eco3-signoff`, `make eco3-own-checks`, `make eco3-proof` | ECO 3: the rewiring of spares on release 1.2's final database, the resynthesized patched RTL that the equivalence check compares with, its views in `build/eco3/views/`, its sign-off, the own scripts, and the proofs of the patched units |
 | `make spare-reach` | the reach and area of the free spare groups on a final database |
-| `make spare-pictures` | maps of the spares of releases 1.2 and 1.3 in `runs/pictures/` (ImageMagick), free ones green and those in use red |
+| `make spare-pictures` | maps of the spares of releases 1.2 and 1.3 in `runs/pictures/` (ImageMagick), free ones green and those in use red, and release 1.3's routed layout with a small copy |
 | `make own-checks`, `make own-faults` | the project's own scripts, and each of them failing on a planted fault |
 | `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF abstract, Liberty at SS, TT and FF for `func`, netlists with and without supplies, SPEF and the SDC of each mode, and in `build/views_min/` the early library of each corner for min analysis; `make signoff` runs it first, and the sign-off compares the committed `views/` with it |
 | `make pictures` | copies the flow's placement and layout pictures into `runs/pictures`, with small copies (ImageMagick) |
@@ -225,7 +246,7 @@ models, and ImageMagick for `make pictures`.
 - `doc/interface.rst`: what is seen at the ports and registers.
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: notes for the chip's integrators: hand-off views, outline, pins, M7 bands, supplies, budgets and the rules at the ports.
-- `views/`: release 1.0's abstract and timing models, generated by `make views`; `views/eco1/`: release 1.1's, with the early libraries in `views/eco1/min/`, generated by `make eco1-views`; `views/eco2/` and `views/eco3/` the same for releases 1.2 and 1.3, from trial runs U2 and V3 until those releases are made.
+- `views/`: release 1.0's abstract and timing models, generated by `make views`; `views/eco1/`: release 1.1's, with the early libraries in `views/eco1/min/`, generated by `make eco1-views`; `views/eco2/` and `views/eco3/` the same for releases 1.2 and 1.3, generated by `make eco2-views` and `make eco3-views` (built first in trial runs U2 and V3, and rebuilt equal in run S13).
 - `eco/`: ECO 1, ECO 2 and ECO 3: the RTL and testbench patches of ECO 1 and ECO 3, the script of each on the database before it, their make rules and design files, and the proofs of the patched units.
 - `tests/cases/`: the directed reset cases that the testbench reads. No test input is taken from elsewhere, so there is no `tests/fixtures/`.
 - `runs/runs.rst`: the table of runs, with a record of each.
@@ -240,7 +261,7 @@ models, and ImageMagick for `make pictures`.
   before it can match them. They rest on 64 random runs of 20,000 cycles, which
   found no difference. This is not a full proof. Release 1.1 leaves the same
   four bits (4 of 28,776 compare points, run S12, commit 0069911; S11 the same),
-  and so does ECO 3's trial run V6 (commit e15ca84).
+  and so do releases 1.2 and 1.3 (run S13, commit 175409c).
 - The DRC deck ran on 66 of the die's 330 windows, as `signoff` draws them
   (run S10, commit ef1f7e4, and run S12, commit 0069911).
 - The limits name a planned size of 96,000 cells, twice the specification's
@@ -251,8 +272,8 @@ models, and ImageMagick for `make pictures`.
 - Mutants 13, 25 and 99 survive the bench in run S10, for the reasons in
   `runs/bench.rst`. On release 1.1's patched RTL the same three faults survive
   as mutants 13, 26 and 99 (run S12, commit 0069911; S11 the same): 28 of 30
-  and 19 of 20 caught. ECO 3's RTL leaves the same three (run V6, commit
-  e15ca84).
+  and 19 of 20 caught. Release 1.3's RTL leaves the same three (run S13,
+  commit 175409c).
 - `make model` fails on one fault run, `queued-fill-not-joined`, which stops
   on another ownership assertion than the one it expects (run Q1, commit
   64cb867, `runs/model.rst`).
@@ -289,23 +310,21 @@ models, and ImageMagick for `make pictures`.
 - In test mode a pin register clears one edge after the reset pin is seen, so
   a ready can be high for one edge while its domain is held in reset
   (`doc/design_review.rst`, EC2). Test mode is not a functional mode.
-- Releases 1.1 and 1.2 load `apb_slverr` without a visible completion when
+- Releases 1.0 to 1.2 load `apb_slverr` without a visible completion when
   both reset pins fall together during an APB read (EC4) and for an access in
   the two `pclk` edges after `presetn` rises in test mode while the core is
-  in reset (EC6). ECO 3 fixes both, and `test=apb_slverr` fails on release
-  1.2's RTL and passes on ECO 3's, but release 1.3 is not yet made.
+  in reset (EC6). Release 1.3 fixes both (run S13, commit 175409c);
+  `test=apb_slverr` fails on release 1.2's RTL and passes on release 1.3's.
 - `apb_rdata` can take an abandoned read's data for one cycle as an APB reset
   takes effect, in every release, although the port table says it is held
   until the next completion (ER2). The bench does not judge `apb_rdata` in
   that cycle.
-- Releases 1.2 and 1.3 are not made: their figures come from trial runs U3
-  and V6 on the development build, not from one clean `make signoff` of one
-  commit (`runs/eco2_eco3_trials.rst`), and the full `make signoff` with all
-  four releases has not yet run in one piece.
 - ECO 3 was meant to leave M5 and above unchanged, but three rewired nets
   reach M5 (`u_regs/_0041_` for 0.19 um, `u_regs/_1213_` for 1.30 um and
   `u_regs/_2748_` for its whole vertical run of 24.4 um), so V4 and M5 change
-  as well (runs V3 and V6). The script routes again five nets that only gain a
+  as well (runs V3 and V6, and release 1.3's run S13, whose final DEF equals
+  V6's); the item stands in `signoff/pending` as the project's own row
+  `eco3:masks`, which `signoff` does not judge. The script routes again five nets that only gain a
   load, `_2748_` among them; keeping those wires (trial run V7, not taken
   into the flow) kept `_2748_` below M5 but left the other two (ER4). Routing
   them with every other wire held as special wires kept V4 and M5 (run V4),
@@ -315,7 +334,7 @@ models, and ImageMagick for `make pictures`.
 - ECO 3 takes members of groups `spare_70` and `spare_76`, so the cells around
   the APB completer and the register file's read data have no complete free
   group within 30 um on release 1.3: 320 cells, the farthest 39.1 um away
-  (run V6). The spare reach check prints that figure there and does not count
+  (run S13, commit 175409c). The spare reach check prints that figure there and does not count
   it (`doc/plan.rst`, Spare cells).
 - The script of ECO 2 repeats the eleven lines of ECO 1's script that route a
   net again after DRT-1231, since ECO 1's script is kept as release 1.1 ran
