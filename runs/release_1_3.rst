@@ -31,8 +31,8 @@ and the identifier's read data, and that the flag loads only with a
 completion, each decided by abc pdr with a planted fault caught.
 
 The script maps the change onto spare members of two groups, ``spare_76``
-beside the APB completer (its NAND, NOR and one inverter gate the flag's load
-with the completion) and ``spare_70`` beside the register file's read data
+beside the APB completer (NAND, NOR and one inverter, for the error flag's
+load) and ``spare_70`` beside the register file's read data
 (NAND, NOR, both inverters, AOI and OAI for the two identifier bits), and
 routes the 22 rewired nets with global routes on M2 to M4. No cell is added,
 removed, resized or moved, fill included. The detailed router takes three
