@@ -31,8 +31,9 @@ release 1.2's RTL and passes on the patched RTL and netlist, and the proofs of
 change onto nine members of two spare groups and routes the 22 rewired nets,
 so no cell is added, removed or moved, fill included. The detailed router
 takes three of them to M5 (seven M5 wires of 25.9 um and 13 VIA45 cuts, 24.4
-um of it on `u_regs/_2748_`), so the masks changed are M1 to M5 and V1 to V4,
-and V0, V5 to V9 and M6 to M9 are release 1.2's (Open items).
+um of it on `u_regs/_2748_`; run V6, whose final DEF run S13 repeated), so the
+masks changed are M1 to M5 and V1 to V4, and V0, V5 to V9 and M6 to M9 are
+release 1.2's (Open items).
 
 ## Release 1.2
 
@@ -43,8 +44,8 @@ base layers. `eco/rmt_eco2.tcl` adds 82 groups of spare cells to release
 AND-OR-invert, OR-AND-invert and XOR gates, a scan register and its own tie
 cells, in sites that fill held: 902 cells, 111.2 um2 or 1.15% of the
 standard-cell area, with every standard cell within 27.1 um of a complete
-group (`doc/plan.rst`, Spare cells). No functional cell or connection
-changes.
+group (run S13, commit 175409c; `doc/plan.rst`, Spare cells). No functional
+cell or connection changes.
 
 Run S13 made both releases from a fresh clone of commit 175409c with `build/`
 empty and an empty home folder: `make signoff THREADS=12
@@ -65,6 +66,12 @@ recorded, the row of `runs/signoff.csv` that a trial run wrote (U3 for ECO 2,
 V6 for ECO 3), and each ECO's final DEF equals that run's byte for byte (`runs/release_1_2.rst`, `runs/release_1_3.rst`).
 The own spare reach check fails on release 1.3, as it must once spares are
 used, and is printed, not counted.
+
+Closed in releases 1.2 and 1.3 (run S13, commit 175409c): spare groups within
+30 um of every standard cell in release 1.2, `apb_slverr` only with a
+completion (EC4, EC6), the revision field, and one clean `make signoff` of one
+commit for both. Open: M5 and V4 changed by ECO 3, the spare reach around the
+fix in release 1.3, and the items listed at the end.
 
 | Figure | Release 1.1 (S12, 0069911) | Release 1.2 (S13, 175409c) | Release 1.3 (S13, 175409c) |
 |---|---|---|---|
