@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Runs G0 to G5 take release 1.3's RTL to 800 ps for
+One row for each run that decided something. Runs G0 to G6 take release 1.3's RTL to 800 ps for
 release 2.0. Runs T1 to T7 are trials of
 ECO 1 on run S10's final database; their setup and hold figures are the flow's
 own final stage, on its own extraction. Runs U1 to U3 are trials of ECO 2 on
@@ -383,6 +383,18 @@ parasitics. A dash means that the stage was not reached.
      - -
      - 21,191 at global route
      - RTL at 800 ps
+   * - G6
+     - f78cbdd
+     - synthesis at 800 ps; ``signoff run signoff/rmt.toml --only lock,design,size``
+       with the limits' planned size of 48,000 cells: lock 3 of 3, design 14 of
+       14, size PASS at 58,848 cells (bound 72,000)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this row
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).

@@ -1,7 +1,7 @@
 # page reverse-map tracker, flat ASAP7 block: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 3

@@ -1,7 +1,7 @@
 # page reverse-map tracker, 1.25 GHz speed grade: the same block, outline and corner, with the clock at 800 ps
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 3

@@ -54,6 +54,7 @@ It is not released yet. What stands on main:
 | Bench, lock and design on release 1.3's RTL | pass | 15 of 15 items, 4 checks a cycle, verdicts within 6 cycles | G0 (7a592cf) |
 | Setup, release 1.3's RTL, placed | within about 5% | -47.8 ps | G1 (7a592cf) |
 | Setup, frozen RTL, placed | within about 5% | -5.3 ps (0.7%), 58,864 cells | G3 (5f9a3bd), G5 (8be6042) |
+| Synthesized cells, `size` check of `signoff/rmt.toml` | at most 72,000 (1.5 times the estimate of about 48,000) | 58,848, with the full function (`doc/plan.rst`, Size by unit) | G6 (f78cbdd) |
 | Utilization after halos, frozen RTL | 52% | 52.73% | G3 (5f9a3bd); CI floorplan check of 8be6042 |
 | Unintended clock skew, tree stage estimate | at most 47 ps | 125.3 ps with release 1.3's tree steps; 43.2 ps with those for 800 ps | G2 (7a592cf with the engine and walker changes); G5 (8be6042, tree script of aa71bdf) |
 | Register clock-pin slew, tree stage, SS | at most 55 ps (own) | 41.4 ps | G5 (8be6042, aa71bdf) |
@@ -395,11 +396,6 @@ Releases 1.0 to 1.3:
   and so do releases 1.2 and 1.3 (run S13, commit 175409c).
 - The DRC deck ran on 66 of the die's 330 windows, as `signoff` draws them
   (run S10, commit ef1f7e4, and run S12, commit 0069911).
-- The limits name a planned size of 96,000 cells, twice the specification's
-  estimate of about 48,000; it stands in `signoff/pending`. The design has
-  58,484 cells after synthesis (run S10, commit ef1f7e4) and release 1.1
-  58,539 (run S12, commit 0069911), over the estimate, with its full function
-  (`doc/plan.rst`, Size by unit).
 - Mutants 13, 25 and 99 survive the bench in run S10, for the reasons in
   `runs/bench.rst`. On release 1.1's patched RTL the same three faults survive
   as mutants 13, 26 and 99 (run S12, commit 0069911; S11 the same): 28 of 30
