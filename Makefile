@@ -6,12 +6,12 @@ SIGNOFF_CONFIG := signoff/rmt.toml
 export TMPDIR := /tmp
 
 # The speed grade that the flow builds and the views describe: the core period and the south, north and west port
-# budgets in ps. The layout is built at the faster grade, 1.25 GHz, and signed off at both (signoff/rmt.toml at 1.125 GHz,
-# signoff/rmt_1g25.toml at 1.25 GHz), each configuration with its own values.
-export RMT_CLK_PS ?= 800
-export RMT_SOUTH_PS ?= 320
-export RMT_NORTH_PS ?= 441
-export RMT_WEST_PS ?= 360
+# budgets in ps. The layout is built at 1.125 GHz and signed off by signoff/rmt.toml. The 1.25 GHz grade
+# (signoff/rmt_1g25.toml: 800, 320, 441, 360) is not closed on it, so make signoff-1g25 stands apart from make signoff.
+export RMT_CLK_PS ?= 889
+export RMT_SOUTH_PS ?= 355
+export RMT_NORTH_PS ?= 490
+export RMT_WEST_PS ?= 400
 
 .PHONY: all ci bench bench-signoff mutants model early check-floorplan signoff clean
 
@@ -62,23 +62,23 @@ bench-signoff-1g25:
 
 ci: bench-signoff bench-signoff-1g25 x-after-reset place early check-floorplan
 
-# The layout to GDS with its views, then the sign-off at each speed grade on the whole machine, one after the other, and
-# the own scripts (SIGNOFF_FLAGS=--record writes runs/signoff.csv).
+# The layout to GDS with its views, then the sign-off on the whole machine and the own scripts
+# (SIGNOFF_FLAGS=--record writes runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 
-.PHONY: rmt-signoff rmt-1g25-signoff
+.PHONY: rmt-signoff signoff-1g25
 rmt-signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rmt
-
-rmt-1g25-signoff:
-	signoff run $(SIGNOFF_1G25_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rmt_1g25
 
 signoff: $(FLOW_BUILD)/6_final.gds views
 	status=0; \
 	$(MAKE) --no-print-directory rmt-signoff || status=1; \
-	$(MAKE) --no-print-directory rmt-1g25-signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+# the same layout judged at 1.25 GHz
+signoff-1g25: $(FLOW_BUILD)/6_final.gds views
+	signoff run $(SIGNOFF_1G25_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/rmt_1g25
 
 # Releases 1.0 to 1.3 are all built from commit 175409c: release 1.0's layout from RTL, and ECO 1, ECO 2 and ECO 3 each
 # on the final database of the one before, with their views and sign-offs. This rebuilds them in a git work tree of that

@@ -346,11 +346,11 @@ row says otherwise. Minor rows name the check alone.
        read's data for one cycle before the reset clears it, although the
        port table says it is held until the next completion.
      - minor
-     - None in ECO 3, which changes ``apb_slverr`` alone. Release 1.1 does
-       the same. The interface specification defines ``apb_rdata`` only with
-       ``apb_ready``, and the bench does not judge ``apb_rdata`` in the first
-       cycle of an APB reset.
-     - Listed in the README's open items
+     - None in ECO 3, which changes ``apb_slverr`` alone, so releases 1.1 to
+       1.3 keep it. From release 1.4, ``apb_rdata`` loads only at a completion
+       that ``apb_ready`` shows, as ``apb_slverr`` does, so it holds at R+1 and
+       is zero from R+2.
+     - ``test=apb_reset`` (abandoned read at an APB reset)
    * - ER3
      - The spare reach check counted a group as complete after a fix had
        taken its cells, so on release 1.3 it passed although 162 cells had no

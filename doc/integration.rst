@@ -345,9 +345,8 @@ pin outside the channels.
 
 The command and walker pins are placed towards the south of the west edge,
 beside the engine and the walker interface, and the APB pins towards the north.
-``rst_n`` is the southernmost pin of that edge. Note that ``apb_enable`` is not
-read, because the completer starts a transfer on ``apb_sel`` in either phase,
-and that ``miss_data[63:40]`` are always zero.
+``rst_n`` is the southernmost pin of that edge. Note that
+``miss_data[63:40]`` are always zero.
 
 .. list-table:: West edge, M4, y of the pin centre from south to north
    :header-rows: 1
@@ -657,8 +656,11 @@ held. The two resets can be asserted in any order and overlap in any way.
        checks are denied until a resume command is accepted.
    * - ``presetn``
      - 20 ns (4 ``pclk`` periods)
-     - Resets the APB completer alone. ``apb_ready`` is low until the reset
-       ends, and no core-domain pin is affected.
+     - Resets the APB completer alone. ``apb_ready`` is low from the
+       ``pclk`` edge after the reset takes effect until it ends, so an access
+       that the core has served can still complete at the edge at which the
+       reset takes effect, also after its requester has left it. No
+       core-domain pin is affected.
 
 The minimum follows from the synchronizers. A change at a reset pin reaches
 the synchronizer's output within three edges of its clock, and the flops
@@ -927,16 +929,18 @@ controllers' write pipeline is sized.
    * - Use a tag again on a port only once its earlier check was denied or
        missed, or its allowed write was committed.
      - 
-   * - Drop a denied write, and check a missed write again after the fill.
+   * - Drop a denied write, and check a missed write again at a time of its
+       own choosing. Until the walker's fill has been applied, it misses
+       again.
      - 
    * - After a core reset, treat checks without a verdict as not checked and
        their tags as free, and report to the security processor when every
        write allowed before the reset has committed.
      - ``no-commit-confirmation``
 
-Commits are ignored from the edge at which a core reset takes effect until it
-ends. A later commit of a write allowed before the reset frees nothing and is
-counted in ``CNT_UNEXPECTED_175409cS``.
+Commits are ignored from the edge at which a core reset takes effect through
+the edge at which it ends. A later commit of a write allowed before the reset
+frees nothing and is counted in ``CNT_UNEXPECTED_COMMITS``.
 
 Table walker
 ~~~~~~~~~~~~
@@ -950,7 +954,9 @@ Table walker
    * - Answer each miss request with exactly one fill of that page.
      - 
    * - Give a cluster access to a page only once a fill carrying its bit has
-       been accepted at the fill port.
+       been accepted at the fill port, and after a reassignment of the page
+       has purged the cluster, only once such a fill has been accepted after
+       that purge.
      - ``grant-without-fill``
    * - Send in each fill the walker's whole sharer set for the page. Remove a
        cluster from that set only after a reassignment of the page has purged

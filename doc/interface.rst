@@ -209,8 +209,9 @@ port 3 at the east end.
      - west
      - pclk
      - read data of the last completed transfer: the register for a read
-       completed without error, zero for a write, an error or after a
-       ``presetn`` reset; held until the next completion
+       completed without error, zero for a write or an error; held until the
+       next completion, and held at R+1 and zero from R+2 of a ``presetn``
+       reset
    * - ``apb_ready``
      - out
      - 1
@@ -223,8 +224,8 @@ port 3 at the east end.
      - west
      - pclk
      - the access completes with an error; changes only at an edge at which
-       ``apb_ready`` rises and is held until the next completion, zero after a
-       ``presetn`` reset
+       ``apb_ready`` rises and is held until the next completion, and held at
+       R+1 and zero from R+2 of a ``presetn`` reset
    * - ``clk``
      - in
      - 1
@@ -472,12 +473,17 @@ entries stay in use and further misses of the slice report reason 01 or 10.
 
 Fills are taken through a two-entry skid buffer and are applied to the table
 in the order of acceptance. Fills do not wait for the miss port. A page is
-present in its set when a way is valid, correctable and holds its tag. A fill
-frees the slice's MSHR entry for its page, if one exists. A fill whose sharers
-join a reassignment (see Reassignment) is never written, even if it reaches the
-table after the response, but it still frees the MSHR entry. Any other fill is
-applied as follows. An MSHR entry is stale when a reassignment of its page was
-accepted after the entry was allocated.
+present in its set when a way is valid, correctable and holds its tag. Where
+several ways hold it, fills and the final write use the lowest, as verdicts do.
+A fill frees the slice's MSHR entry for its page, if one exists. A fill whose
+sharers join a reassignment or are kept for its final write (see
+Reassignment) is never written, even if it reaches the table after the
+response, but it still frees the MSHR entry. Any
+other fill is applied as follows. An MSHR entry is stale when a reassignment
+of its page was accepted at an edge C and the entry was allocated at C+1 or
+earlier. An entry is allocated at its check's E4, two edges before the miss
+verdict is sampled. The mark is set at C+2, so a fill judged at C+1 or earlier
+finds its entry not stale and is written before the engine reads the set.
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +517,10 @@ accepted after the entry was allocated.
      - present, other key
      - not written, counted as a dropped fill
 
-The victim is the lowest invalid way, else the lowest uncorrectable way, else a
-way chosen round-robin. A corrected word counts by its corrected state. Installing a page can evict another page of the set,
+The victim is the lowest invalid way, else the lowest uncorrectable way, else
+the way named by the slice's round-robin pointer, which is way 0 after a core
+reset and advances by one at each such choice, also for a final write that is
+then cancelled. A corrected word counts by its corrected state. Installing a page can evict another page of the set,
 whose next check then misses.
 
 Reassignment
@@ -520,9 +528,10 @@ Reassignment
 
 A reassign command accepted at edge C blocks its page. A check of
 that page accepted at C or later is denied with reason reassignment until the
-new owner is written. A check of the page accepted before C may be allowed,
-denied or missed by the table as it stood. ``cmd_ready`` is low from C until
-the response.
+new owner is written. A check of the page accepted before C whose verdict is
+sampled at C+3 or earlier is judged by the table as it stood, and one whose
+verdict is sampled at C+4 or later is denied with reason reassignment.
+``cmd_ready`` is low from C until the response.
 
 The engine reads the set. The clusters to flush are the page's sharers, or all
 24 clusters if the page is absent or any way of the set is uncorrectable. It
@@ -539,25 +548,35 @@ Cluster c is done at the first rising edge, at least two edges after its last
 handshake, at which ``fab_ack[c]`` is high. Clusters outside S receive nothing.
 If the sharer vector is empty, no pass is made.
 
-A fill of the page accepted at C or later, before the engine requests its final
-write, joins its sharer bits to the clusters still to be served. So does a fill
-of the page accepted before C that had not been written when the engine read
-the set, including a fill still queued in the tracker at C. A cluster that
-joins while a pass runs is served again by a later pass, even if the running
-pass also covers it. Passes repeat until no cluster is left to serve.
+A fill of the page accepted at C or before that had not been written when the
+engine read the set, including a fill still queued in the tracker at C, joins
+its sharer bits to the clusters still to be served. A cluster that joins while
+a pass runs is served again by a later pass, even if the running pass also
+covers it. Passes repeat until no cluster is left to serve.
+
+A fill of the page accepted after C, before the engine requests its final
+write, carries access that the walker gave under the new owner. If it carries
+the new owner's key, it gets no pass, and its sharers are kept for the final
+write. A fill accepted after C with another key joins as above. Under the
+table walker's integration rules every fill accepted after C carries the new
+owner's key, so the passes end whatever the walker grants after the handshake.
 
 The engine then waits until each check of the page that was accepted before C
 has had its verdict and, if allowed, its commit. It then requests the final
 write, at an edge that is not visible at the pins, reads the set again and
-writes the new owner with an empty sharer vector, into the page's way if present
-and otherwise into a victim way. A join that arrives after the request, from a
-fill accepted before it, cancels the write. The joined clusters then get a
-pass, and the wait and the write are repeated. A fill of the page accepted at or
-after the request is applied after the write as an ordinary fill, unless the
-write is cancelled while the fill is still queued, in which case it joins.
-Under the table walker's integration rules such a fill carries the new owner's
-key, so its sharers are added. Checks of the page accepted after the response
-see the new entry.
+writes the new owner, into the page's way if present and otherwise into a
+victim way. Its sharers are those of every fill that joined or was kept during
+the command, so the next reassignment of the page flushes the clusters given
+access after the handshake, also one that the walker gives access again after
+its purge. A join that arrives after the request, from
+a fill accepted before it, cancels the write. The joined clusters then get a
+pass, and the wait and the write are repeated. A fill of the page accepted at
+or after the request is applied after the write as an ordinary fill. Under the
+table walker's integration rules it carries the new owner's key, so its
+sharers are added. If the write is cancelled, such a fill that is still queued
+in the tracker is handled as one accepted before the request, and one that its
+slice already holds joins. Checks of the page accepted at the response edge or
+later see the new entry.
 
 The response carries the command ID and status 00, or 01 if all 24 clusters
 were flushed. ``cmd_ready`` rises at the edge at which the response is sampled,
@@ -567,7 +586,8 @@ Resume clears the lock at its acceptance edge C. Its response, status 10, is
 sampled at C+1, and ``cmd_ready`` rises at C+1. A check accepted before C may be
 denied with reason locked or judged normally. A check accepted at C or later is
 judged normally. Resume is accepted whether or not the tracker is locked. A
-rejected command has no effect and its response, status 11, is sampled at C+1.
+rejected command has no effect, its response, status 11, is sampled at C+1, and
+``cmd_ready`` rises at C+1 as for resume.
 
 A reassignment runs in the same way while the tracker is locked. Its checks are
 then denied with reason locked.
@@ -601,20 +621,23 @@ Requests that meet
        the new owner if it reads the set after the final write. It is not
        allowed under the old key. A check accepted before C may be allowed, and
        the new owner is then not written until its commit has been sampled.
-   * - A fill of the page accepted before C
+   * - A fill of the page accepted at C or before
      - Written before the engine reads the set, so that its sharers are
-       flushed, or joined as above and never written.
-   * - A fill of the page accepted from C until the engine requests its final
-       write
-     - Joined and never written. Its sharers get a later pass.
+       flushed, or joined and never written. Its sharers get a later pass.
+   * - A fill of the page accepted after C until the engine requests its
+       final write
+     - Never written. With the new owner's key, it gets no pass and its
+       sharers are written with the new owner. With another key, it joins and
+       its sharers get a later pass.
    * - A fill of the page accepted during the final write
-     - Joined as above if accepted before the engine requests the write, and
-       the write is then cancelled and repeated after a pass if it was
-       already requested. Applied after the write as an ordinary fill if
-       accepted from the request on, so its sharers are added if it carries
-       the new owner's key, as the table walker's integration rules require,
-       and it is dropped and counted if not. The request is not visible at
-       the pins, so either outcome is correct.
+     - Handled as in the row above if accepted before the engine requests the
+       write. Applied after the write as an ordinary fill if accepted from the
+       request on, so its sharers are added if it carries the new owner's
+       key, as the table walker's integration rules require, and it is
+       dropped and counted if not. If the write is cancelled, such a fill
+       still queued in the tracker is handled as in the row above, and one
+       that its slice holds joins. The request is not visible at the pins, so
+       either outcome is correct.
    * - A fill of the page accepted after the response
      - An ordinary fill.
    * - A tag reused by the rule
@@ -643,7 +666,9 @@ as zero and ignore writes.
 
 Each access crosses to the core clock and back, so the completer adds wait
 states. Their number depends on the phase of the two clocks. An access completes
-within 16 ``pclk`` cycles of its setup phase while neither side is in reset. A
+within 16 ``pclk`` cycles of its setup phase while neither side is in reset.
+The completer passes an access to the core from its access phase, so a
+transfer abandoned in its setup phase has no effect. A
 read returns the register as it stood at one core edge, and counts may miss
 events of the last 4 ``clk`` cycles.
 
@@ -680,7 +705,9 @@ changes only with a completion. Releases 1.0 to 1.2 read 0x01.
      - RO
      - 0
      - [3:0] engine state, [15:8] ID of the command in progress or of the last
-       one, [16] the last reassignment flushed all 24 clusters
+       one accepted, resume and rejected commands included, [16] all 24
+       clusters are flushed by the reassignment in progress, from its set read
+       on (0 before it), or else by the last one
    * - 0x010
      - ``SB_OCCUPANCY``
      - RO
@@ -772,10 +799,16 @@ ECC injection
 Writing ``INJ_CTRL`` with bit 0 set arms the injection for the slice in bits
 [5:4]. The next table write of that slice, a fill write or the engine's final
 write, is stored with the 64-bit mask in ``INJ_MASK_HI`` and ``INJ_MASK_LO``
-inverted in the encoded word. Bit 0 then clears. Fills that are not written,
+inverted in the encoded word. Bit 0 then clears. A second arming that reaches
+the core as the slice takes the first either merges with it, so that bit 0
+reads 0 after that write, or arms the next table write of its slice. Fills that
+are not written,
 cancelled final writes and initialization do not take the injection. A mask with
 one bit set gives a correctable word and one with two bits set an
-uncorrectable word. Check bits are [63:56] of the encoded word.
+uncorrectable word. Check bits are [63:56] of the encoded word. Syndrome bit k
+is the parity of check bit k and of every data bit whose column holds k. Data
+bits 0 to 55 take the 56 three-bit subsets of {0, ..., 7} in lexicographic
+order: bit 0 {0,1,2}, bit 1 {0,1,3}, ..., bit 55 {5,6,7}.
 
 Resets
 ------
@@ -827,9 +860,11 @@ normally and show ``STATUS[0]`` low.
 APB reset
 ~~~~~~~~~
 
-``presetn`` resets the APB completer alone. ``apb_ready`` is low from the
-edge at which the reset takes effect until it ends. The core keeps running and
-no core-domain pin is affected.
+``presetn`` resets the APB completer alone. Let R be the ``pclk`` edge at
+which the reset takes effect. ``apb_ready`` is low from the edge after the
+reset takes effect (R+1) until it ends, so an access that the core has served
+or refused can still complete at R, also after its requester has left it. The core keeps
+running and no core-domain pin is affected.
 
 Transfers at a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -851,8 +886,9 @@ Transfers at a reset
      - Delivered if sampled at R, else withdrawn.
      - No effect.
    * - Commit
-     - Ignored from R until the reset ends. Later, a commit of a write
-       allowed before the reset frees nothing and is counted as unexpected.
+     - Ignored from R through the edge at which the reset ends. Later, a
+       commit of a write allowed before the reset frees nothing and is
+       counted as unexpected.
      - No effect.
    * - Command offered, accepted or in progress
      - Abandoned without a response unless the response is sampled at R+1 or
@@ -885,13 +921,16 @@ Transfers at a reset
    * - APB setup phase
      - Completes with ``apb_slverr`` if the APB side sees the core in reset,
        else normally.
-     - Abandoned. The requester starts it again after the reset.
+     - Abandoned, unless the APB side sees the core in reset, in which case
+       it can complete at R with ``apb_slverr``. The requester starts an
+       abandoned transfer again after the reset.
    * - APB access phase
      - Completes normally if the core served it first, else with
        ``apb_slverr``. Either way the reset returns the register to its reset
        value.
-     - Abandoned without completion. A write may or may not take effect. The
-       next transfer waits until the crossing is idle.
+     - Completes at R if the core has served it, else abandoned without
+       completion. A write may or may not take effect. The next transfer waits
+       until the crossing is idle.
 
 An access in the first cycle after a reset ends is handled as any other.
 Checks, fills and commands wait for the end of initialization. An APB access
@@ -906,6 +945,8 @@ Memory controllers:
 - Commit each allowed write once, on the port that checked it and with its
   tag, and reuse a tag only as stated in Scoreboard and commits. A
   reassignment of the page waits for the commit without a time-out.
+- Drop a denied write, and check a missed write again at a time of its own
+  choosing. Until the walker's fill has been applied, it misses again.
 - After a core reset, treat checks without a verdict as not checked and their
   tags as free, and report to the security processor when every write allowed
   before the reset has committed.
@@ -914,7 +955,8 @@ Table walker:
 
 - Answer each miss request with exactly one fill of that page.
 - Give a cluster access to a page only once a fill carrying its bit has been
-  accepted at the fill port.
+  accepted at the fill port, and after a reassignment of the page has purged
+  the cluster, only once such a fill has been accepted after that purge.
 - Send in each fill the walker's whole sharer set for the page. Remove a
   cluster from that set only after a reassignment of the page has purged it,
   and only if it has not been given access since.

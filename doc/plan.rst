@@ -379,10 +379,12 @@ memory controllers keep draining, until resume is accepted. The APB side sees
 the core in reset through its ``pclk`` copy and answers core-register accesses
 with an error. The ``pclk`` domain itself is not reset.
 
-An APB reset alone returns the completer to idle and abandons its transfer.
-The core keeps running. If the request had already crossed, the core side
-completes it and a write takes effect. After the reset the completer starts a
-new transfer only once its synchronized acknowledge is low.
+An APB reset alone returns the completer to idle. A transfer whose answer from
+the core has already reached the completer still completes at the edge at which
+the reset takes effect, and any other is abandoned. The core keeps running. If
+the request had already crossed, the core side completes it and a write takes
+effect. After the reset the completer starts a new transfer only once its
+synchronized acknowledge is low.
 
 The minimum reset length follows from the synchronizers. A change at a reset
 pin is certain to reach the synchronizer's output within three edges of its
@@ -1359,8 +1361,8 @@ interface specification state:
 * A cluster works on a flush or purge only after its ``fab_ack`` has fallen.
 * The memory controller drops a denied write, so dirty lines of the old owner
   that are written back after C are lost. It treats a check left without a
-  verdict by a core reset as denied and checks a missed write again after the
-  fill.
+  verdict by a core reset as denied and checks a missed write again at a time
+  of its own choosing.
 
 The message model also bounds the walker to two unanswered misses. The engine
 holding one read-modify-write from its first read to its final write (design

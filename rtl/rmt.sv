@@ -196,6 +196,7 @@ module rmt #(
   logic [3:0][9:0]      mshr_key;
   logic [3:0]           mshr_take;
   logic                 join_open;
+  logic                 blk_active;
   logic [29:0]          blk_page;
   logic [9:0]           blk_key;
   logic                 blk_set;
@@ -215,6 +216,9 @@ module rmt #(
   logic [3:0][23:0]     slice_join_sharers;
   logic                 walker_join_valid;
   logic [23:0]          walker_join_sharers;
+  logic                 owner_valid;
+  logic [23:0]          owner_sharers;
+  logic [23:0]          eng_wr_sharers;
   logic [3:0]           slice_init_done;
   logic                 init_done;
   logic                 mark_valid;
@@ -362,6 +366,7 @@ module rmt #(
       .eng_sharers       (eng_sharers[j]),
       .eng_wr_req        (eng_wr_req[j]),
       .eng_wr_key        (blk_key),
+      .eng_wr_sharers    (eng_wr_sharers),
       .eng_wr_ack        (eng_wr_ack[j]),
       .eng_wr_allowed    (eng_wr_allowed),
       .eng_wr_done       (eng_wr_done[j]),
@@ -420,6 +425,7 @@ module rmt #(
     .cmd_rsp_valid       (cmd_rsp_valid),
     .cmd_rsp_data        (cmd_rsp_data),
     .join_open           (join_open),
+    .blk_active          (blk_active),
     .blk_page            (blk_page),
     .blk_key             (blk_key),
     .locked              (locked),
@@ -433,12 +439,15 @@ module rmt #(
     .eng_wr_req          (eng_wr_req),
     .eng_wr_ack          (eng_wr_ack),
     .eng_wr_allowed      (eng_wr_allowed),
+    .eng_wr_sharers      (eng_wr_sharers),
     .eng_wr_done         (eng_wr_done),
     .eng_wr_cancel       (eng_wr_cancel),
     .slice_join_valid    (slice_join_valid),
     .slice_join_sharers  (slice_join_sharers),
     .walker_join_valid   (walker_join_valid),
     .walker_join_sharers (walker_join_sharers),
+    .owner_valid         (owner_valid),
+    .owner_sharers       (owner_sharers),
     .mark_valid          (mark_valid),
     .marked_pending      (marked_pending),
     .fab_load            (fab_load),
@@ -489,10 +498,14 @@ module rmt #(
     .sf_key       (sf_key),
     .sf_sharers   (sf_sharers),
     .sf_joined    (sf_joined),
-    .join_open    (join_open),
-    .blk_page     (blk_page),
-    .join_valid   (walker_join_valid),
-    .join_sharers (walker_join_sharers)
+    .blk_active    (blk_active),
+    .join_open     (join_open),
+    .blk_page      (blk_page),
+    .blk_key       (blk_key),
+    .join_valid    (walker_join_valid),
+    .join_sharers  (walker_join_sharers),
+    .owner_valid   (owner_valid),
+    .owner_sharers (owner_sharers)
   );
 
   // configuration registers across the apb clock

@@ -30,7 +30,6 @@ module rmt_apb (
   logic        slverr_q;
   logic [31:0] rdata_q;
   logic        idle;
-  logic        start;
   logic        launch;
   logic        refuse;
   logic        finish;
@@ -42,13 +41,13 @@ module rmt_apb (
   );
 
   // transfer control
-  // A transfer starts on any cycle with apb_sel high, setup or access phase, so an access whose
-  // setup phase fell inside the reset is still taken. A new request waits for the synchronized
-  // acknowledge of the previous one to fall, also after a reset of this side alone.
+  // A request to the core starts in the access phase, so a setup phase that the requester abandons
+  // at a reset never acts, and none starts at the edge at which this side's reset takes effect. A
+  // refusal acts on nothing and is decided from the setup phase on. A new request waits for the
+  // synchronized acknowledge of the previous one to fall, also after a reset of this side alone.
   assign idle = ~req & ~ack_sync & ~ready_q;
-  assign start = apb_sel & idle;
-  assign launch = start & ~core_rst;
-  assign refuse = start & core_rst;
+  assign launch = apb_sel & apb_enable & idle & ~core_rst & ~prst_early;
+  assign refuse = apb_sel & idle & core_rst;
   assign finish = req & (ack_sync | core_rst);
 
   // held request, stable until the acknowledge has been seen
@@ -76,14 +75,10 @@ module rmt_apb (
         req <= 1'b0;
       end
 
-      // completion, refused while the core is in reset
-      if (refuse | finish) begin
-        rdata_q <= core_rst ? '0 : ack_rdata;
-      end
-
-      // The error flag loads only at a completion that apb_ready shows. Otherwise a completion in the edges
-      // before the pin register leaves its clear would raise apb_slverr alone.
+      // Read data and the error flag load only at a completion that apb_ready shows, so an access
+      // abandoned at a reset of this side leaves neither on the pins.
       if (~prst_early & (refuse | finish)) begin
+        rdata_q <= core_rst ? '0 : ack_rdata;
         slverr_q <= core_rst | ack_error;
       end
     end
@@ -92,9 +87,5 @@ module rmt_apb (
   assign apb_ready = ready_pin;
   assign apb_slverr = slverr_q;
   assign apb_rdata = rdata_q;
-
-  // apb_enable is not needed, since apb_sel alone marks both phases of a transfer
-  logic unused;
-  assign unused = apb_enable;
 
 endmodule

@@ -14,6 +14,7 @@ module rmt_engine (
 
   // block register and lock
   output logic              join_open,
+  output logic              blk_active,
   output logic [29:0]       blk_page,
   output logic [9:0]        blk_key,
   output logic              locked,
@@ -29,6 +30,7 @@ module rmt_engine (
   output logic [3:0]        eng_wr_req,
   input  logic [3:0]        eng_wr_ack,
   output logic              eng_wr_allowed,
+  output logic [23:0]       eng_wr_sharers,
   input  logic [3:0]        eng_wr_done,
   input  logic [3:0]        eng_wr_cancel,
 
@@ -37,6 +39,8 @@ module rmt_engine (
   input  logic [3:0][23:0]  slice_join_sharers,
   input  logic              walker_join_valid,
   input  logic [23:0]       walker_join_sharers,
+  input  logic              owner_valid,
+  input  logic [23:0]       owner_sharers,
 
   // scoreboard marking
   output logic              mark_valid,
@@ -89,6 +93,7 @@ module rmt_engine (
   logic [3:0]   rd_req_q;
   logic [3:0]   wr_req_q;
   logic [23:0]  needs_pass_q;
+  logic [23:0]  owner_sharers_q;
   logic [23:0]  pass_set_q;
   logic [23:0]  load_q;
   logic         purge_q;
@@ -178,6 +183,7 @@ module rmt_engine (
       rd_req_q <= '0;
       wr_req_q <= '0;
       needs_pass_q <= '0;
+      owner_sharers_q <= '0;
       pass_set_q <= '0;
       load_q <= '0;
       purge_q <= 1'b0;
@@ -188,6 +194,13 @@ module rmt_engine (
       rsp_valid_q <= 1'b0;
       if (blk_valid_q) begin
         needs_pass_q <= needs_pass_q | joins;
+      end
+      // The new owner's entry keeps every cluster that joined or was kept, so that the next
+      // reassignment flushes a cluster that the walker gives access again after its purge.
+      if (blk_set_q) begin
+        owner_sharers_q <= joins;
+      end else if (blk_valid_q) begin
+        owner_sharers_q <= owner_sharers_q | joins | (owner_valid ? owner_sharers : '0);
       end
 
       // resume and rejected commands answer from the accepting edge
@@ -321,6 +334,8 @@ module rmt_engine (
   assign blk_page = page_q;
   assign blk_key = key_q;
   assign blk_set = blk_set_q;
+  assign blk_active = blk_set_q | blk_valid_q;
+  assign eng_wr_sharers = owner_sharers_q;
 
   // fills accepted once the final write is requested are applied after it as ordinary fills.
   // blk_set opens the joins from the accepting edge, one edge before the block register is valid.

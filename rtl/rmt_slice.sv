@@ -53,6 +53,7 @@ module rmt_slice #(
   output logic [23:0]    eng_sharers,
   input  logic           eng_wr_req,
   input  logic [9:0]     eng_wr_key,
+  input  logic [23:0]    eng_wr_sharers,
   output logic           eng_wr_ack,
   input  logic           eng_wr_allowed,
   output logic           eng_wr_done,
@@ -243,7 +244,7 @@ module rmt_slice #(
       rmw_engine <= 1'b1;
       rmw_page <= block_page;
       rmw_key <= eng_wr_key;
-      rmw_sharers <= '0;
+      rmw_sharers <= eng_wr_sharers;
       rmw_joined <= 1'b0;
     end
   end
@@ -263,7 +264,6 @@ module rmt_slice #(
   logic        write_allowed;
   logic [3:0]  write_enable_next;
   logic        inject;
-  logic        inj_blocked;
   logic [63:0] encoded_word;
   logic        clk_request;
   logic        clk_wdata;
@@ -278,8 +278,10 @@ module rmt_slice #(
     endcase
   end
 
-  // the mask is loaded whatever the engine decides, and a cancelled write leaves it unused
-  assign inject = booked_write && (rmw_way != 4'h0) && inj_arm && !inj_blocked;
+  // The mask is loaded whatever the engine decides, and a cancelled write leaves it unused.
+  // inj_arm still shows the taken arming in the cycle after a take, so that cycle injects nothing;
+  // from the next one, inj_arm is a new arming that the register block took in place of the clear.
+  assign inject = booked_write && (rmw_way != 4'h0) && inj_arm && !inj_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,7 +290,6 @@ module rmt_slice #(
       e1_engine_write <= 1'b0;
       eng_wr_cancel <= 1'b0;
       inj_take <= 1'b0;
-      inj_blocked <= 1'b0;
     end else begin
       if (booked_op != OP_NONE) begin
         e1_op <= booked_op;
@@ -301,11 +302,6 @@ module rmt_slice #(
       e1_engine_write <= booked_write && rmw_engine && eng_wr_allowed;
       eng_wr_cancel <= booked_write && rmw_engine && !eng_wr_allowed;
       inj_take <= inject && write_allowed;
-      if (inject && write_allowed) begin
-        inj_blocked <= 1'b1;
-      end else if (!inj_arm) begin
-        inj_blocked <= 1'b0;
-      end
     end
   end
 

@@ -29,11 +29,15 @@ module rmt_walker_if (
   output logic [23:0]     sf_sharers,
   output logic            sf_joined,
 
-  // engine block register and joins
+  // engine block register, joins and the new owner's sharers
+  input  logic            blk_active,
   input  logic            join_open,
   input  logic [29:0]     blk_page,
+  input  logic [9:0]      blk_key,
   output logic            join_valid,
-  output logic [23:0]     join_sharers
+  output logic [23:0]     join_sharers,
+  output logic            owner_valid,
+  output logic [23:0]     owner_sharers
 );
 
   // miss arbitration
@@ -124,6 +128,7 @@ module rmt_walker_if (
   logic [1:0][63:0] fill_entry;
   logic [1:0]  fill_entry_valid;
   logic [1:0]  fill_entry_joined;
+  logic [1:0]  fill_entry_late;
   logic        write_index;
   logic        read_index;
   logic        ready_register;
@@ -135,7 +140,9 @@ module rmt_walker_if (
   logic [1:0]  count_next;
 
   // join detection
+  logic [1:0]  page_match;
   logic [1:0]  join_match;
+  logic [1:0]  owner_match;
 
   // the interface's logic reads the ready register gated by the reset; the pin has its own register, cleared one edge ahead of the domain reset
   assign fill_open = ready_register && !rst;
@@ -154,24 +161,33 @@ module rmt_walker_if (
   assign sf_sharers = head[63:40];
   assign fill_pop = (sf_valid & sf_ready) != 4'h0;
 
-  // Every queued fill of the blocked page joins while the engine takes joins, including fills
-  // accepted before the command, so that none can reach the table after the page is released.
+  // While the engine takes joins, a queued fill of the blocked page joins, so that none can reach
+  // the table after the page is released. One accepted after the command's edge with the new
+  // owner's key carries access given under the new owner: its sharers go to the final write
+  // instead, so that they are kept without another pass. Neither is written.
   logic [63:0] queued;
 
   always_comb begin
     join_sharers = '0;
+    owner_sharers = '0;
     queued = '0;
     for (int i = 0; i < 2; i++) begin
       queued = fill_entry[i];
-      join_match[i] = join_open && fill_entry_valid[i] && !fill_entry_joined[i] && (queued[29:0] == blk_page);
+      page_match[i] = join_open && fill_entry_valid[i] && !fill_entry_joined[i] && (queued[29:0] == blk_page);
+      owner_match[i] = page_match[i] && fill_entry_late[i] && (queued[39:30] == blk_key);
+      join_match[i] = page_match[i] && !owner_match[i];
       if (join_match[i]) begin
         join_sharers = join_sharers | queued[63:40];
+      end
+      if (owner_match[i]) begin
+        owner_sharers = owner_sharers | queued[63:40];
       end
     end
   end
 
   assign join_valid = join_match != 2'b00;
-  assign sf_joined = fill_entry_joined[read_index] || join_match[read_index];
+  assign owner_valid = owner_match != 2'b00;
+  assign sf_joined = fill_entry_joined[read_index] || join_match[read_index] || owner_match[read_index];
 
   assign count_next = 2'(fill_entry_valid[0]) + 2'(fill_entry_valid[1]) + 2'(fill_push) - 2'(fill_pop);
 
@@ -179,6 +195,7 @@ module rmt_walker_if (
     if (rst) begin
       fill_entry_valid <= 2'b00;
       fill_entry_joined <= 2'b00;
+      fill_entry_late <= 2'b00;
       write_index <= 1'b0;
       read_index <= 1'b0;
       ready_register <= 1'b0;
@@ -187,8 +204,11 @@ module rmt_walker_if (
       ready_register <= init_done && (count_next != 2'd2);
       fill_ready_pin <= !rst_early && init_done && (count_next != 2'd2);
       for (int i = 0; i < 2; i++) begin
-        if (join_match[i]) begin
+        if (join_match[i] || owner_match[i]) begin
           fill_entry_joined[i] <= 1'b1;
+        end
+        if (!blk_active) begin
+          fill_entry_late[i] <= 1'b0;
         end
       end
       if (fill_pop) begin
@@ -198,6 +218,7 @@ module rmt_walker_if (
       if (fill_push) begin
         fill_entry_valid[write_index] <= 1'b1;
         fill_entry_joined[write_index] <= 1'b0;
+        fill_entry_late[write_index] <= blk_active;
         write_index <= !write_index;
       end
     end
