@@ -19,7 +19,15 @@ register, the walker interface's miss stage, ``marked_pending`` from
 a commit and a block mark on one entry in one cycle, back-pressure on the
 miss and command ports, and core and APB resets in mid-traffic in functional
 and test mode. That review ran the bench and its own simulations and proofs
-outside the repository; they are not part of the project's checks.
+outside the repository; they are not part of the project's checks. Rows RA1
+to RA3 come from the review of release 1.4's repairs (fills accepted after a
+reassign command's edge kept for the new owner instead of joined, APB
+requests from the access phase, ``apb_rdata`` only at a completion, and a
+second ``INJ_CTRL`` arming at the take), which worked fills of the blocked
+page at each edge around the command and the final write, back-to-back
+commands, commits and marks together, and APB and core resets in each phase
+of a transfer through the RTL of that change, again with its own simulations
+outside the repository.
 Bench tests are
 named by ``test=`` and model runs by their ``make model`` configuration. Each
 serious row names the runs that cover it on the frozen design. Its bench tests
@@ -406,3 +414,39 @@ row says otherwise. Minor rows name the check alone.
      - Timed at placement: in run G3 no path from the scoreboard to the
        engine lies within 60 ps of failing.
      - ``make path-classes`` on run G3's placement
+   * - RA1
+     - Page P present with sharer 1. A fill of P with the new owner's key and
+       sharers 1 and 5 is accepted at C, the command's own edge, so it
+       joins, and the walker gives cluster 5 access at C+1. Pass 1 purges
+       cluster 5. Cluster 5 touches P again and the walker gives it access
+       without a new fill, which the walker's rule allowed as worded. The
+       final write recorded no sharers, so the next reassignment of P made
+       no pass while cluster 5 held P. A fill held by a slice and joined
+       when a cancelled final write returns gives the same case within every
+       rule.
+     - serious
+     - The final write records the sharers of every fill that joined or was
+       kept during the command, and the walker's rule asks for a new fill
+       after a purge before access is given again (interface
+       specification, Reassignment and Integration rules).
+     - ``test=reassign`` (fills after the command's edge); model runs
+       ``messages`` and ``pipeline`` of run Q2
+   * - RA2
+     - The message model asserted that under the walker's rules every join
+       lands in the first pass. The RTL's slice serves the engine's set read
+       ahead of a fill that it already holds, so that fill's join can cancel
+       the first final write and add a second pass.
+     - minor
+     - The model states what it leaves out (the slice's order of the read
+       and a held fill). The passes stay bounded.
+     - Not covered by a model run; the RTL case ran in the review's own
+       simulation only
+   * - RA3
+     - ``rst_n`` held low and ``presetn`` falling so that a setup phase is
+       sampled at R-1. The completer refuses it and it completes at R with
+       ``apb_slverr``, where the table of transfers at a reset said that a
+       setup phase is abandoned.
+     - minor
+     - The interface specification's APB reset and its row for the setup
+       phase say that a refused transfer can complete at R.
+     - Not covered by a directed test; seen in the review's own simulation

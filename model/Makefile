@@ -49,18 +49,21 @@ $(eval $(call check,messages-drain,$(MESSAGES),ACTIVITY=5,keep,pass))
 $(eval $(call check,pipeline,$(PIPELINE),,drop,pass))
 
 # each fix taken out
+# A fault that adds joins after the first pass gets a higher PASS_LIMIT, so that it stops on its own property: 2, or 6
+# where the walker grants under the old key after the command and passes repeat before a sharer is lost.
 $(eval $(call check,purge-after-flushes,$(MESSAGES),RESETS=0 PURGE_FIRST=false,drop,page released while a cluster holds it))
 $(eval $(call check,grant-without-fill,$(MESSAGES),RESETS=0 GRANT_FILL=false,drop,sharers recorded))
 $(eval $(call check,stale-fill-dropped,$(MESSAGES),RESETS=0 STALE_MERGE=false,drop,sharers recorded))
 $(eval $(call check,no-commit-confirmation,$(MESSAGES),LINES=1 CONFIRM_COMMITS=false,drop,allowed write uncommitted))
-$(eval $(call check,walker-owner-late,$(MESSAGES),RESETS=0 WALKER_OWNER_EARLY=false,drop,sharers recorded))
+$(eval $(call check,walker-owner-late,$(MESSAGES),RESETS=0 WALKER_OWNER_EARLY=false PASS_LIMIT=6,drop,sharers recorded))
 $(eval $(call check,walker-sharers-cleared,$(MESSAGES),RESETS=0 WALKER_KEEPS_SHARERS=false,drop,sharers recorded))
 $(eval $(call check,join-at-slice,$(MESSAGES),RESETS=0 JOIN_AT_ACCEPT=false,drop,page released while a cluster holds it))
-$(eval $(call check,queued-fill-not-joined,$(MESSAGES),RESETS=0 JOIN_QUEUED_FILLS=false,drop,old key allowed after the reassignment))
+$(eval $(call check,queued-fill-not-joined,$(MESSAGES),RESETS=0 JOIN_QUEUED_FILLS=false PASS_LIMIT=2,drop,old key allowed after the reassignment))
 $(eval $(call check,joined-fill-written,$(MESSAGES),RESETS=0 DROP_JOINED_FILLS=false,drop,old key allowed after the reassignment))
 $(eval $(call check,grant-before-command,$(MESSAGES),RESETS=0 GRANT_HOLD=false,drop,sharers recorded))
 $(eval $(call check,acknowledge-one-edge,$(MESSAGES),RESETS=0 ACK_EDGES=1,drop,page released while a cluster holds it))
 $(eval $(call check,acknowledge-pulse,$(MESSAGES),LINES=1 ACK_PULSE=true,drop,page released while a cluster holds it))
+$(eval $(call check,late-fills-join,$(MESSAGES),RESETS=0 LATE_FILLS_JOIN=true,drop,reassignment passes over the bound))
 $(eval $(call check,pipeline-clear-with-write,$(PIPELINE),CLEAR_AFTER_WRITE=false,drop,old key allowed after the reassignment))
 $(eval $(call check,pipeline-join-at-slice,$(PIPELINE),JOIN_AT_ACCEPT=false,drop,new owner written while a cluster holds the page))
 

@@ -19,6 +19,14 @@ const
   ENGINE_HOLDS_RMW: false;
   ACK_PULSE: false;
   ACK_EDGES: 2;
+  LATE_FILLS_JOIN: false;
+
+  -- Under the walker's rules only a fill accepted before the command joins, and the queue holds
+  -- one such fill, which joins on the command edge before the engine reads the set, so every join
+  -- lands in the first pass. The RTL's slice serves the engine's read ahead of a fill that it
+  -- holds, whose join can then cancel the first final write and add a second pass; the model
+  -- leaves that order out.
+  PASS_LIMIT: 1;
 
 type
   Cluster: scalarset(CLUSTERS);
@@ -67,6 +75,7 @@ type
     sharers: Sharers;
     grantee: Cluster;
     joined: boolean;
+    collect: boolean;
   end;
 
   Tlb: record
@@ -104,6 +113,8 @@ var
   block_copy: boolean;
   engine: EngineState;
   needs_pass: Sharers;
+  owner_sharers: Sharers;
+  passes: 0..PASS_LIMIT;
   pass_set: Sharers;
   operation: Operation;
   line: Line;
@@ -139,6 +150,19 @@ begin
   end;
   for l: Line do
     if node[c].dirty[l] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function HoldsOld(c: Cluster): boolean;
+begin
+  if node[c].tlb.valid & node[c].tlb.key = OLD_KEY then
+    return true;
+  end;
+  for l: Line do
+    if node[c].dirty[l] & node[c].line_key[l] = OLD_KEY then
       return true;
     end;
   end;
@@ -235,6 +259,25 @@ begin
   end;
 end;
 
+procedure Collect(s: Sharers);
+begin
+  for c: Cluster do
+    if s[c] then
+      owner_sharers[c] := true;
+    end;
+  end;
+end;
+
+-- a joined fill's clusters are also written with the new owner, so that a cluster given access
+-- again after its purge is flushed by the next reassignment
+procedure JoinFill(s: Sharers);
+begin
+  Join(s);
+  if !LATE_FILLS_JOIN then
+    Collect(s);
+  end;
+end;
+
 procedure ClearFill(var f: Fill);
 begin
   f.valid := false;
@@ -242,6 +285,7 @@ begin
   undefine f.sharers;
   undefine f.grantee;
   undefine f.joined;
+  undefine f.collect;
 end;
 
 procedure ClearEngine();
@@ -250,6 +294,8 @@ begin
     needs_pass[c] := false;
     request_valid[c] := false;
   end;
+  undefine owner_sharers;
+  undefine passes;
   undefine pass_set;
   undefine operation;
   undefine line;
@@ -278,8 +324,9 @@ end;
 
 procedure Release();
 begin
+  -- a cluster given access under the new key after the command may hold the page if the write records it
   for c: Cluster do
-    assert !Holds(c) "page released while a cluster holds it";
+    assert !Holds(c) | (!HoldsOld(c) & owner_sharers[c]) "page released while a cluster holds it";
   end;
   for t: Tag do
     assert writes[t].stage != WRITE_ALLOWED "page released with an allowed write uncommitted";
@@ -288,9 +335,7 @@ begin
   assert Empty(needs_pass) "page released with a pass owed";
   table.valid := true;
   table.key := NEW_KEY;
-  for c: Cluster do
-    table.sharers[c] := false;
-  end;
+  table.sharers := owner_sharers;
   block_copy := false;
   engine := ENGINE_WRITTEN;
 end;
@@ -413,11 +458,24 @@ rule "accept fill"
 begin
   fill_queue := walker_fill;
   fill_queue.joined := false;
+  fill_queue.collect := false;
   undefine fill_queue.grantee;
-  if JOIN_AT_ACCEPT & block_valid & engine != ENGINE_WRITTEN then
-    Join(fill_queue.sharers);
-    fill_queue.joined := true;
+
+  -- fill after the command edge
+  if block_valid & engine != ENGINE_WRITTEN then
+    if !LATE_FILLS_JOIN & fill_queue.key = NEW_KEY then
+      if JOIN_AT_ACCEPT then
+        Collect(fill_queue.sharers);
+        fill_queue.joined := true;
+      else
+        fill_queue.collect := true;
+      end;
+    elsif JOIN_AT_ACCEPT then
+      JoinFill(fill_queue.sharers);
+      fill_queue.joined := true;
+    end;
   end;
+
   if GRANT_FILL & !isundefined(walker_fill.grantee) then
     node[walker_fill.grantee].tlb.valid := true;
     node[walker_fill.grantee].tlb.key := walker_fill.key;
@@ -433,8 +491,10 @@ begin
   merge := false;
   install := false;
   if block_copy then
-    if !fill_queue.joined then
-      Join(fill_queue.sharers);
+    if fill_queue.collect then
+      Collect(fill_queue.sharers);
+    elsif !fill_queue.joined then
+      JoinFill(fill_queue.sharers);
     end;
   elsif DROP_JOINED_FILLS & fill_queue.joined then
   elsif mshr.valid then
@@ -510,10 +570,14 @@ begin
         scoreboard[t].marked := true;
       end;
     end;
+    for c: Cluster do
+      owner_sharers[c] := false;
+    end;
     if JOIN_QUEUED_FILLS & fill_queue.valid & !fill_queue.joined then
-      Join(fill_queue.sharers);
+      JoinFill(fill_queue.sharers);
       fill_queue.joined := true;
     end;
+    passes := 0;
     reassigned := true;
     walker_hold := false;
     engine := ENGINE_READ;
@@ -539,6 +603,8 @@ rule "start pass"
   engine = ENGINE_NEXT & !Empty(needs_pass)
 ==>
 begin
+  assert passes < PASS_LIMIT "reassignment passes over the bound";
+  passes := passes + 1;
   pass_set := needs_pass;
   for c: Cluster do
     needs_pass[c] := false;
@@ -643,6 +709,8 @@ begin
   response_valid := true;
   response := RSP_DONE;
   engine := ENGINE_IDLE;
+  undefine owner_sharers;
+  undefine passes;
 end;
 
 rule "initialisation done"

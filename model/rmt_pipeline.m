@@ -9,6 +9,7 @@ const
   JOIN_QUEUED_FILLS: true;
   DROP_JOINED_FILLS: true;
   STALE_MERGE: true;
+  LATE_FILLS_JOIN: false;
 
 type
   Cluster: scalarset(CLUSTERS);
@@ -36,6 +37,7 @@ type
     key: Key;
     sharers: Sharers;
     joined: boolean;
+    collect: boolean;
   end;
 
   Stage: record
@@ -108,6 +110,7 @@ var
   clear_pending: boolean;
   mark_pending: boolean;
   needs_pass: Sharers;
+  owner_sharers: Sharers;
   pass_running: boolean;
 
   walker_owner: Key;
@@ -118,6 +121,7 @@ var
 
   reassigned: boolean;
   holds: Sharers;
+  holds_key: array [Cluster] of Key;
   covered: Sharers;
   resting: boolean;
 
@@ -137,6 +141,25 @@ begin
     if s[c] then
       needs_pass[c] := true;
     end;
+  end;
+end;
+
+procedure Collect(s: Sharers);
+begin
+  for c: Cluster do
+    if s[c] then
+      owner_sharers[c] := true;
+    end;
+  end;
+end;
+
+-- a joined fill's clusters are also written with the new owner, so that a cluster given access
+-- again after its purge is flushed by the next reassignment
+procedure JoinFill(s: Sharers);
+begin
+  Join(s);
+  if !LATE_FILLS_JOIN then
+    Collect(s);
   end;
 end;
 
@@ -203,6 +226,7 @@ var
   old_queue: Queued;
   old_skid: Request;
   old_engine: EngineState;
+  old_valid: boolean;
   hit: 0..2;
   v: Verdict;
   word: Word;
@@ -224,6 +248,7 @@ begin
   old_queue := fill_queue;
   old_skid := skid;
   old_engine := engine;
+  old_valid := block_valid;
   next_op := OP_NONE;
 
   -- marks, the edge after acceptance
@@ -291,8 +316,10 @@ begin
     install := false;
     merge := false;
     if old_block & f.page = 0 then
-      if !f.joined then
-        Join(f.sharers);
+      if f.collect then
+        Collect(f.sharers);
+      elsif !f.joined then
+        JoinFill(f.sharers);
       end;
     elsif DROP_JOINED_FILLS & f.joined then
     elsif mshr[f.page].valid & !mshr[f.page].stale then
@@ -353,7 +380,8 @@ begin
       engine := ENGINE_PASSES;
     else
       for c: Cluster do
-        assert !holds[c] "new owner written while a cluster holds the page";
+        assert !holds[c] | (holds_key[c] = NEW_KEY & owner_sharers[c])
+          "new owner written while a cluster holds the page";
       end;
       for n: Entry do
         assert !(scoreboard[n].state = ENTRY_ALLOWED & scoreboard[n].page = 0 & scoreboard[n].key = OLD_KEY)
@@ -365,9 +393,8 @@ begin
       word.valid := true;
       word.page := 0;
       word.key := NEW_KEY;
-      for c: Cluster do
-        word.sharers[c] := false;
-      end;
+      word.sharers := owner_sharers;
+      undefine owner_sharers;
       if hit != 2 then
         ScheduleWrite(hit, word, true);
       else
@@ -442,9 +469,12 @@ begin
     if mshr[0].valid then
       mshr[0].stale := true;
     end;
+    for c: Cluster do
+      owner_sharers[c] := false;
+    end;
     if JOIN_QUEUED_FILLS & fill_queue.valid then
       if fill_queue.fill.page = 0 & !fill_queue.fill.joined then
-        Join(fill_queue.fill.sharers);
+        JoinFill(fill_queue.fill.sharers);
         fill_queue.fill.joined := true;
       end;
     end;
@@ -456,6 +486,7 @@ begin
     for c: Cluster do
       if covered[c] then
         holds[c] := false;
+        undefine holds_key[c];
       end;
       covered[c] := false;
     end;
@@ -466,12 +497,14 @@ begin
   if fill_choice != NO_FILL then
     f.page := fill_page;
     f.joined := false;
+    f.collect := false;
     if fill_page = 0 then
       f.key := walker_owner;
       if fill_choice = GRANT then
         grants := grants - 1;
         walker_sharers[grantee] := true;
         holds[grantee] := true;
+        holds_key[grantee] := walker_owner;
         covered[grantee] := false;
       end;
       f.sharers := walker_sharers;
@@ -484,9 +517,20 @@ begin
     if fill_choice = ANSWER then
       walker_miss[fill_page] := false;
     end;
-    if JOIN_AT_ACCEPT & block_valid & fill_page = 0 & engine != ENGINE_WRITE & engine != ENGINE_CLEAR then
-      Join(f.sharers);
-      f.joined := true;
+
+    -- join, or collect after the command edge
+    if block_valid & fill_page = 0 & engine != ENGINE_WRITE & engine != ENGINE_CLEAR then
+      if !LATE_FILLS_JOIN & old_valid & f.key = NEW_KEY then
+        if JOIN_AT_ACCEPT then
+          Collect(f.sharers);
+          f.joined := true;
+        else
+          f.collect := true;
+        end;
+      elsif JOIN_AT_ACCEPT then
+        JoinFill(f.sharers);
+        f.joined := true;
+      end;
     end;
     fill_queue.valid := true;
     fill_queue.fill := f;
@@ -638,8 +682,10 @@ begin
     needs_pass[c] := false;
     walker_sharers[c] := false;
     holds[c] := false;
+    undefine holds_key[c];
     covered[c] := false;
   end;
+  undefine owner_sharers;
   commands := 1;
   checks := CHECKS;
   grants := GRANTS;

@@ -64,7 +64,3 @@ what = "constant_output"
 names = ["miss_data"]
 reason = "miss request bits 63 to 40 are zero by the interface"
 
-[[allow]]
-what = "unread_input"
-names = ["apb_enable"]
-reason = "the completer starts a transfer on apb_sel in either phase, so that an access whose setup phase fell inside a reset is still taken"

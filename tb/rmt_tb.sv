@@ -456,6 +456,7 @@ module rmt_tb;
     x.first_new_read = NEVER;
     for (int c = 0; c < CLUSTERS; c++) begin
       x.join_edge[c] = -NEVER;
+      x.kept_edge[c] = -NEVER;
       x.pass_count[c] = 0;
       x.pass_last_start[c] = -NEVER;
     end
@@ -473,6 +474,7 @@ module rmt_tb;
     fill_t fill;
     reassign_t x;
     bit settling;
+    bit kept;
     fill = fill_offered;
     fill_offered = null;
     total_fills++;
@@ -481,6 +483,19 @@ module rmt_tb;
     if (x != null)
       if (x.page != fill.page)
         x = null;
+
+    // a fill after the acceptance edge under the new key is no join and gets no pass,
+    // its sharers are written with the new owner
+    kept = 0;
+    if (x != null)
+      kept = edge_now > x.accepted && fill.key == x.new_key;
+    if (kept) begin
+      for (int c = 0; c < CLUSTERS; c++)
+        if (fill.sharers[c])
+          x.kept_edge[c] = edge_now;
+      x = null;
+    end
+
     if (x != null) begin
       x.joined |= fill.sharers;
       for (int c = 0; c < CLUSTERS; c++)
@@ -988,7 +1003,8 @@ module rmt_tb;
   bit apb_reset_before;
 
   // the outputs are defined from the fourth edge after presetn falls, so in the
-  // first cycle of the reset only a rise of apb_slverr is judged, and not at power up
+  // first cycle of the reset only a rise of apb_slverr or a change of apb_rdata to
+  // a value other than zero is judged, and not at power up
   always @(negedge pclk) begin : apb_result
     bit in_reset;
     bit first_cycle;
@@ -1001,6 +1017,9 @@ module rmt_tb;
     if (first_cycle) begin
       if (apb_result_judged && !apb_ready && apb_slverr && !apb_slverr_held)
         fail("apb_slverr rose without a completion as the APB reset took effect");
+      if (apb_result_judged && !apb_ready && apb_rdata != apb_rdata_held && apb_rdata != 0)
+        fail($sformatf("apb_rdata %08h without a completion as the APB reset took effect (held %08h)", apb_rdata,
+                       apb_rdata_held));
       apb_rdata_held = 0;
       apb_slverr_held = 0;
     end else if (in_reset) begin
@@ -1032,10 +1051,15 @@ module rmt_tb;
     end
   end
 
-  // the requester is in the APB reset domain
+  // the requester is in the APB reset domain, and one with its own synchronizer
+  // drops the transfer itself at the edge at which its reset acts
+  bit requester_synchronized;
+
   always @(negedge presetn) begin
-    apb_sel <= 0;
-    apb_enable <= 0;
+    if (!requester_synchronized) begin
+      apb_sel <= 0;
+      apb_enable <= 0;
+    end
   end
 
   // one transfer; done is low if an APB reset abandoned it
@@ -1484,8 +1508,9 @@ module rmt_tb;
     engine_reading = 0;
   endtask
 
-  // a STATUS read whose core sample moves one edge a step across the purge
-  // load of a pass that a join starts while the engine waits for a held write
+  // a STATUS read whose core sample moves one edge a step across a fill under the
+  // new key while the engine waits for a held write. each fill leaves a sharer
+  // for the next command's pass, and the first sharer is given before the loop
   task automatic busy_sweep();
     bit [29:0] page;
     bit [9:0] key;
@@ -1496,6 +1521,8 @@ module rmt_tb;
     install('{page});
     set_clusters(100, 2, 2, 0, 0);
     reassign(page, 10'h2F0);
+    wait_quiet();
+    send_fill(page, 10'h2F0, 24'h00_0001);
     wait_quiet();
     for (int offset = -6; offset < 26; offset++) begin
       key = 10'(10'h300 + offset + 6);
@@ -1727,6 +1754,7 @@ module rmt_tb;
     int late;
     bit [23:0] shared;
     int joiner;
+    int fill_edge;
     int sweep[8];
     int k;
     bit late_join;
@@ -1800,7 +1828,7 @@ module rmt_tb;
     gen_mode = 0;
     wait_quiet();
 
-    // R4: a sharer joins mid-reassignment, and another page of the slice fills meanwhile
+    // R4: a sharer is given access mid-reassignment, and another page of the slice fills meanwhile
     page = pages[4];
     other = make_page(0, 90, 16'h04F0);
     key = 10'h0A7;
@@ -1882,11 +1910,12 @@ module rmt_tb;
       gen_mode = 0;
       wait_quiet();
 
-      late_join = x.pass_last_start[joiner] <= x.join_edge[joiner];
-      $display("final write sweep %0d: fill at %0d, response at %0d, %s", k, x.join_edge[joiner], x.responded,
-               late_join ? "applied after the write" : "joined with a later pass");
+      fill_edge = x.join_edge[joiner] > x.kept_edge[joiner] ? x.join_edge[joiner] : x.kept_edge[joiner];
+      late_join = x.pass_last_start[joiner] <= fill_edge;
+      $display("final write sweep %0d: fill at %0d, response at %0d, %s", k, fill_edge, x.responded,
+               late_join ? "kept for the new owner" : "joined with a later pass");
       if (late_join)
-        confirm_late_joiner(page, key, joiner, x.join_edge[joiner]);
+        confirm_late_joiner(page, key, joiner, fill_edge);
     end
 
     // the same boundary on every slice
@@ -1912,9 +1941,10 @@ module rmt_tb;
       wait_command(first_command);
       gen_mode = 0;
       wait_quiet();
-      late_join = x.pass_last_start[joiner] <= x.join_edge[joiner];
+      fill_edge = x.join_edge[joiner] > x.kept_edge[joiner] ? x.join_edge[joiner] : x.kept_edge[joiner];
+      late_join = x.pass_last_start[joiner] <= fill_edge;
       if (late_join)
-        confirm_late_joiner(page, key, joiner, x.join_edge[joiner]);
+        confirm_late_joiner(page, key, joiner, fill_edge);
     end
 
     // the walker answers a miss held across the command with the new owner
@@ -1948,6 +1978,106 @@ module rmt_tb;
     if (engine_reads[3] == 0 || engine_reads[7] + engine_reads[8] == 0 || status_busy_reads == 0)
       fail("register reads missed the settle and flush states");
     busy_sweep();
+    reassign_under_fills();
+  endtask
+
+  // response bound with fills after the handshake: a pass is a purge and 64 flushes
+  // of about 3 edges each, so about 200 edges with clusters that answer in 1 to 3.
+  // the command needs one pass and a commit held 20 edges past it, so two passes
+  // and 40 edges for the set read and the final write cover it
+  localparam int REASSIGN_BOUND = 440;
+
+  // cluster 9 of the new owner first touches the page 30 edges after the handshake
+  // and again 30 edges after each later pass begins, and each fill keeps the old
+  // owner's sharer 2
+  task automatic reassign_under_fills();
+    bit [29:0] page;
+    bit [9:0] old_key;
+    bit [9:0] new_key;
+    bit [23:0] sharers;
+    command_t command;
+    reassign_t x;
+    check_t held;
+    engine_seen_t seen;
+    bit purge_before;
+    bit purge_now;
+    int fills;
+    int pass_end;
+    page = 30'h023C_00C5;
+    old_key = 10'h040;
+    new_key = 10'h041;
+    sharers = 24'h00_0204;
+    walker_owner[int'(page)] = old_key;
+    walker_sharers[int'(page)] = 24'h00_0004;
+    grant_percent = 0;
+    set_clusters(100, 1, 3, 0, 1);
+    install('{page});
+
+    // an allowed write of the old owner, committed after the first pass
+    check_on(0, page, old_key, -1, 1);
+    wait_verdicts();
+    held = null;
+    foreach (ports[0].committing[i])
+      if (ports[0].committing[i].page == page && ports[0].committing[i].commit_due == NEVER)
+        held = ports[0].committing[i];
+    if (held == null) begin
+      fail("fills after the handshake: the old owner's write was not allowed");
+      return;
+    end
+
+    // 0x40000210423C00C5, with both keys checked every cycle meanwhile
+    command = make_command(OP_REASSIGN, page, new_key);
+    command.id = 8'h02;
+    command.raw = {OP_REASSIGN, 14'd0, command.id, new_key, page};
+    stream_page = page;
+    stream_old = old_key;
+    stream_new = new_key;
+    gen_mode = 3;
+    send_command(command);
+    while (command_open != command && !command.done)
+      wait_edges(1);
+    x = engine_active;
+    send_fill(page, new_key, sharers, 0, 0, x.accepted + 30);
+    fills = 1;
+
+    // walker and memory controller until the response or the bound
+    purge_before = 1;
+    pass_end = NEVER;
+    while (!command.done && edge_now < x.accepted + REASSIGN_BOUND) begin
+      wait_edges(1);
+      seen = engine_seen[edge_now % SEEN_EDGES];
+      purge_now = seen.offered && seen.purge && seen.page_match;
+      if (purge_now && !purge_before && edge_now > x.accepted + 30) begin
+        send_fill(page, new_key, sharers, 0, 0, edge_now + 30);
+        fills++;
+      end
+      purge_before = purge_now;
+      if (pass_end == NEVER && x.pass_count[2] > 0)
+        pass_end = edge_now;
+      if (edge_now == pass_end + 20)
+        release_holds(page);
+    end
+    if (!command.done)
+      fail($sformatf("fills after the handshake: no response %0d edges after the command at %0d, %0d fills sent",
+                     REASSIGN_BOUND, x.accepted, fills));
+    release_holds(page);
+    wait_command(command);
+    $display("fills after the handshake: response %0d edges after the command, %0d fills, %0d passes to cluster 2, %0d to cluster 9",
+             x.responded - x.accepted, fills, x.pass_count[2], x.pass_count[9]);
+    wait_edges(30);
+    gen_mode = 0;
+    wait_quiet();
+    if (x.first_new_read <= held.commit_edge)
+      fail($sformatf("fills after the handshake: new owner read at %0d, the earlier write committed at %0d",
+                     x.first_new_read, held.commit_edge));
+
+    // the clusters given access after the handshake are the new owner's sharers
+    reassign(page, 10'h042);
+    x = history_of(page).list[history_of(page).list.size() - 1];
+    if (x.pass_count[2] == 0 || x.pass_count[9] == 0)
+      fail($sformatf("fills after the handshake: next reassignment made %0d passes to cluster 2 and %0d to cluster 9",
+                     x.pass_count[2], x.pass_count[9]));
+    expect_reg(REG_STATUS, 32'h1, 32'h7, "fills after the handshake: idle status");
   endtask
 
   task automatic test_fills();
@@ -2396,6 +2526,88 @@ module rmt_tb;
     expect_reg(REG_CNT_UNCORRECTABLE, 0, '1, {name, ": both words replaced"});
   endtask
 
+  // a second arming write of slice 2 timed against the fill that takes the first
+  // one. it merges with the first if it lands before the take, and arms again if
+  // it lands with the take or after it, so that the next fill takes the mask
+  task automatic rearm_case(bit [29:0] pages[$], int offset, output bit rearmed);
+    bit [31:0] data;
+    bit error;
+    bit done;
+    bit core_reset_seen;
+    real phase;
+    int first;
+    string name;
+    name = $sformatf("second arming %0d edges against the fill that takes the first", offset);
+    write_reg(REG_INJ_CTRL, 32'h21);
+
+    // the setup edge is placed 0.1 to 0.3 clk periods after a clk edge, which puts
+    // the access edge 0.72 to 0.92 periods after one. either may start the write,
+    // and at a fixed phase each step of the offset moves the take by one edge
+    forever begin
+      @(posedge pclk);
+      phase = ($realtime + 10.0 - core_edge_time) / core_period;
+      phase -= $floor(phase);
+      if (phase >= 0.1 && phase < 0.3)
+        break;
+    end
+    first = edge_now + int'($floor(($realtime + 10.0 - core_edge_time) / core_period));
+    send_fill(pages[0], owner_of(pages[0]), 24'h00_0100, 0, 1, first + offset);
+    @(posedge pclk);
+    apb_access(1, REG_INJ_CTRL, 32'h21, data, error, done, core_reset_seen, 1);
+    if (!done || error)
+      fail($sformatf("%s: write done %0d slverr %0d", name, done, error));
+    if (apb_setup_edge != first)
+      fail($sformatf("%s: setup sampled at edge %0d, %0d was expected", name, apb_setup_edge, first));
+    wait_quiet();
+    wait_edges(FILL_WINDOW);
+
+    // either outcome is allowed, and the next fill follows it
+    read_reg(REG_INJ_CTRL, data);
+    rearmed = data[0];
+    send_fill(pages[1], owner_of(pages[1]), 24'h00_0200, 0, rearmed);
+    for (int k = 2; k < 5; k++)
+      send_fill(pages[k], owner_of(pages[k]), 24'h00_0400);
+    wait_quiet();
+    wait_edges(FILL_WINDOW);
+    for (int k = 0; k < 5; k++)
+      check_on(k % 4, pages[k], owner_of(pages[k]));
+    wait_quiet();
+    expect_code(pages[0], CODE_ALLOW, 1, {name, ": fill that takes the first arming"});
+    expect_code(pages[1], CODE_ALLOW, 2'(rearmed), {name, ": next fill"});
+    for (int k = 2; k < 5; k++)
+      expect_code(pages[k], CODE_ALLOW, 0, {name, ": later fills"});
+    expect_reg(REG_INJ_CTRL, 32'h20, 32'h31, {name, ": injection taken"});
+  endtask
+
+  task automatic rearm_sweep();
+    bit [29:0] pages[$];
+    bit rearmed;
+    bit armed_at_zero;
+    int offset;
+    int step;
+    for (int k = 0; k < 5; k++)
+      pages.push_back(make_page(2, 184 + k, 16'h0E00 + k));
+    install(pages);
+    write_reg(REG_INJ_MASK_LO, 32'h0000_0200);
+    write_reg(REG_INJ_MASK_HI, 32'h0);
+
+    // the fill steps from the second write's setup edge until the outcome changes,
+    // and the last offset that arms again has the write in the cycle of the take
+    offset = 0;
+    rearm_case(pages, offset, armed_at_zero);
+    step = armed_at_zero ? 1 : -1;
+    rearmed = armed_at_zero;
+    for (int k = 1; k < 12 && rearmed == armed_at_zero; k++) begin
+      offset += step;
+      rearm_case(pages, offset, rearmed);
+    end
+    if (rearmed == armed_at_zero)
+      fail($sformatf("second arming: no change of outcome between offsets 0 and %0d", offset));
+    else
+      $display("second arming: merged from offset %0d, armed again up to %0d", armed_at_zero ? offset : offset + 1,
+               armed_at_zero ? offset - 1 : offset);
+  endtask
+
   task automatic test_ecc();
     bit [29:0] page;
     int singles[5];
@@ -2494,6 +2706,8 @@ module rmt_tb;
     check_on(2, page, 10'h1E3);
     wait_quiet();
     expect_code(page, CODE_ALLOW, 1, "new owner written with a single-bit error");
+
+    rearm_sweep();
 
     // register access rules
     expect_error(1, REG_ID, "write to a read-only register");
@@ -2733,6 +2947,119 @@ module rmt_tb;
       $display("%s reset: %0d transfers abandoned, %0d completed, %0d with slverr",
                kind == 0 ? "APB" : kind == 1 ? "core" : "both", apb_outcomes[kind][0] + apb_outcomes[kind][1],
                apb_outcomes[kind][2], apb_outcomes[kind][3]);
+    setup_abandoned();
+    read_abandoned();
+  endtask
+
+  // an arming write whose setup phase the requester abandons at an APB reset, and
+  // repeats after it. the requester's reset acts at the third pclk edge after the
+  // fall, where the setup phase is sampled, or at the first, with the fall in the
+  // setup cycle. the fill written during the reset must stay clean
+  task automatic setup_abandoned_case(int slice, bit early, bit [29:0] first_page, bit [29:0] second_page);
+    bit [31:0] arm;
+    string name;
+    arm = 32'(1 | (slice << 4));
+    name = $sformatf("setup phase abandoned at the %s pclk edge of the APB reset, slice %0d", early ? "first" : "third",
+                     slice);
+    write_reg(REG_INJ_CTRL, 0);
+    while (apb_busy)
+      wait (!apb_busy);
+    apb_busy = 1;
+    requester_synchronized = 1;
+    @(posedge pclk);
+    if (early) begin
+      #0.1;
+      apb_sel = 1;
+      apb_enable = 0;
+      apb_write = 1;
+      apb_addr = REG_INJ_CTRL;
+      apb_wdata = arm;
+      #2.4;
+      presetn = 0;
+      @(posedge pclk);
+    end else begin
+      #2.5;
+      presetn = 0;
+      repeat (2) @(posedge pclk);
+      #0.1;
+      apb_sel = 1;
+      apb_enable = 0;
+      apb_write = 1;
+      apb_addr = REG_INJ_CTRL;
+      apb_wdata = arm;
+      @(posedge pclk);
+    end
+    #0.1;
+    apb_sel = 0;
+    requester_synchronized = 0;
+    apb_busy = 0;
+
+    // the fill of P is written while the APB side is held in reset
+    #20.0;
+    send_fill(first_page, owner_of(first_page), 24'h00_0010);
+    wait_edges(FILL_WINDOW);
+    presetn = 1;
+    while (prst_int || prst_sync2 || prst_sync1)
+      @(posedge pclk);
+
+    // the repeated write arms once
+    write_reg(REG_INJ_CTRL, arm);
+    send_fill(second_page, owner_of(second_page), 24'h00_0020, 0, 1);
+    wait_quiet();
+    wait_edges(FILL_WINDOW);
+    check_on(0, first_page, owner_of(first_page));
+    check_on(1, second_page, owner_of(second_page));
+    wait_quiet();
+    expect_code(first_page, CODE_ALLOW, 0, {name, ": fill written during the reset"});
+    expect_code(second_page, CODE_ALLOW, 1, {name, ": fill after the repeated write"});
+    expect_reg(REG_INJ_CTRL, 32'(slice << 4), 32'h31, {name, ": injection taken"});
+  endtask
+
+  task automatic setup_abandoned();
+    bit [29:0] first_pages[4];
+    bit [29:0] second_pages[4];
+    for (int s = 0; s < 4; s++) begin
+      first_pages[s] = make_page(s, 20, 16'h0920 + s);
+      second_pages[s] = make_page(s, 21, 16'h0928 + s);
+    end
+    install('{first_pages[0], first_pages[1], first_pages[2], first_pages[3], second_pages[0], second_pages[1],
+              second_pages[2], second_pages[3]});
+    write_reg(REG_INJ_MASK_LO, 32'h0000_0200);
+    write_reg(REG_INJ_MASK_HI, 32'h0);
+    for (int s = 0; s < 4; s++) begin
+      setup_abandoned_case(s, 0, first_pages[s], second_pages[s]);
+      setup_abandoned_case(s, 1, first_pages[s], second_pages[s]);
+    end
+  endtask
+
+  // a STATUS read abandoned at an APB reset that takes effect at each pclk edge of
+  // the read in turn, so that at one of them the core's answer arrives. the read
+  // data monitor requires the earlier ID or zero in the first cycle of the reset
+  task automatic read_abandoned();
+    bit [31:0] data;
+    bit error;
+    bit done;
+    bit core_reset_seen;
+    int abandoned;
+    abandoned = 0;
+    for (int lead = 2; lead <= 8; lead++) begin
+      read_reg(REG_ID, data);
+      @(posedge pclk);
+      fork
+        apb_access(0, REG_STATUS, 0, data, error, done, core_reset_seen, 1);
+        begin
+          #(5.0 * lead - 7.5);
+          pulse_apb(20.1);
+        end
+      join
+      if (!done)
+        abandoned++;
+      while (prst_int || prst_sync2 || prst_sync1 || !presetn)
+        @(posedge pclk);
+    end
+    if (abandoned == 0)
+      fail("no STATUS read was abandoned at an APB reset");
+    $display("reads abandoned at an APB reset: %0d of 7", abandoned);
   endtask
 
   // both reset pins fall together while a read waits for its completion
@@ -3435,6 +3762,7 @@ module rmt_tb;
     core_int_p = 0;
     pedge = 0;
     apb_busy = 0;
+    requester_synchronized = 0;
     apb_background = 0;
     burst_after_reset = 0;
     burst_page = 0;
@@ -3483,10 +3811,14 @@ module rmt_tb;
       "workload": test_workload();
       "random": test_random();
       "ecc": test_ecc();
+      "rearm_sweep": rearm_sweep();
       "reassign": test_reassign();
+      "reassign_fills": reassign_under_fills();
       "fills": test_fills();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "setup_abandoned": setup_abandoned();
+      "read_abandoned": read_abandoned();
       "reset_random": test_reset_random();
       "reset_cases": test_reset_cases();
       "backpressure": test_backpressure();
@@ -3528,6 +3860,7 @@ module rmt_tb;
       name = "workload";
     case (name)
       "apb_reset": limit_ns = 40000;
+      "ecc": limit_ns = 40000;
       "apb_slverr": limit_ns = 60000;
       "reset_cases": limit_ns = 60000;
       default: limit_ns = 30000;

@@ -588,6 +588,7 @@ package rmt_tb_pkg;
     bit [23:0] max_sharers;
     bit [23:0] joined;
     int join_edge[CLUSTERS];
+    int kept_edge[CLUSTERS];
     int pass_count[CLUSTERS];
     int pass_last_start[CLUSTERS];
     bit [23:0] requested;
@@ -1090,7 +1091,7 @@ package rmt_tb_pkg;
   function automatic void cluster_grant(int cluster, bit [29:0] page, bit [9:0] key);
     holding_t entry;
     entry = holding_of(cluster, page);
-    if (!entry.tlb && entry.lines == 0)
+    if ((!entry.tlb && entry.lines == 0) || entry.key != key)
       entry.dirty_since = edge_now;
     entry.tlb = 1;
     entry.key = key;
@@ -1306,10 +1307,12 @@ package rmt_tb_pkg;
       if (x.requested[c] && !(clusters[c].idle && clusters[c].idle_from < responded - 1 &&
                               clusters[c].last_handshake < clusters[c].idle_from))
         fail($sformatf("page %08h released before cluster %0d finished its requests", x.page, c));
+
+      // access given after the acceptance edge under the new key is kept by the final write
       key = (longint'(c) << 32) | longint'(x.page);
       if (holdings.exists(key)) begin
         entry = holdings[key];
-        if ((entry.tlb || entry.lines != 0) && !(entry.dirty_since >= settle && entry.key == x.new_key))
+        if ((entry.tlb || entry.lines != 0) && !(entry.dirty_since > x.accepted && entry.key == x.new_key))
           fail($sformatf("page %08h released while cluster %0d still holds it (tlb %0d, lines %016h)",
                          x.page, c, entry.tlb, entry.lines));
       end
