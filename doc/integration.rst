@@ -9,7 +9,18 @@ the north edge, the security processor, the table walker and APB on the west
 edge, and the tester on the east edge. What each pin carries, and the
 protocols and registers behind it, are given in the interface specification.
 
-Release 1.3 (commit 175409c, run S13) is the current hand-off. It is release 1.2
+Release 1.4 (commit 8735fac, run L3) is the current hand-off. It is new base layers built
+from RTL at 1.125 GHz: release 1.3's function with four repairs (interface
+specification, Reassignment, APB reset, ``apb_rdata`` and ECC injection),
+the three timing changes of release 2.0's RTL freeze (the plan, RTL freeze of
+release 2.0), and release
+1.3's outline, macro places, pins, M7 bands and power grid, whose scripts are
+unchanged. The walker's integration rule for access after a purge is new
+(Integration rules). It has no spare cells. Its views are those of
+``views/``. Its figures are in the README and the run record Release 1.4; the
+figures below that name runs S10 to S13 are those of releases 1.0 to 1.3.
+
+Release 1.3 (commit 175409c, run S13) is the previous hand-off. It is release 1.2
 (the same commit and run) with ECO 3, a fix in the metal layers alone on
 release 1.2's spare cells, and release 1.2 is release 1.1 (commit 0069911,
 runs S11 and S12, which gave the same figures) with ECO 2, which added spare
@@ -38,9 +49,10 @@ and checked equal to the built ones by the ECO's sign-off in run S13. The
 views of the earlier releases are in the same commit: release 1.0's in
 ``views/``, release 1.1's in ``views/eco1/`` and release 1.2's in
 ``views/eco2/``. ``make releases-1`` rebuilds them all in a work tree of that
-commit. The ``views/`` folder of later commits still holds release 1.0's
-views until release 2.0's replace them; release 2.0, for the 1.25 GHz grade as
-well, is not released yet.
+commit. The ``views/`` folder of later commits holds release 1.4's views,
+written by ``make views`` from run L2's final database and rebuilt equal by
+run L3; release 2.0, for the
+1.25 GHz grade, is not released yet.
 
 .. list-table::
    :header-rows: 1

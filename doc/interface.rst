@@ -626,9 +626,10 @@ Requests that meet
        flushed, or joined and never written. Its sharers get a later pass.
    * - A fill of the page accepted after C until the engine requests its
        final write
-     - Never written. With the new owner's key, it gets no pass and its
-       sharers are written with the new owner. With another key, it joins and
-       its sharers get a later pass.
+     - Never written. With the new owner's key, its sharers are written with
+       the new owner, and it gets no pass unless a fill of the page with
+       another key joins in the same cycle. With another key, it joins and its
+       sharers get a later pass.
    * - A fill of the page accepted during the final write
      - Handled as in the row above if accepted before the engine requests the
        write. Applied after the write as an ordinary fill if accepted from the

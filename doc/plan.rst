@@ -235,24 +235,31 @@ The sequence then runs in this order:
    clusters of the pass, waits for their handshakes and until all of them are
    done, then sends line flushes 0 to 63, each once all have accepted the
    previous one, and waits again until all are done.
-3. A fill of the page joins its sharers to the clusters to be served. The
-   engine's ``join_open`` is high from C until the edge at which the engine
-   requests its final write. While it is high, the walker interface compares
-   every fill that it holds with the block register, including fills accepted
-   before C, and joins each fill of the page once. A fill that had already
-   left the walker interface at C joins when the slice reads it and finds its
-   block copy set. A joined fill carries its joined flag to the slice, which
-   never writes it, even after the block copy has cleared, but frees the
-   page's MSHR entry.
+3. A fill of the page accepted at C or before joins its sharers to the
+   clusters to be served. The engine's ``join_open`` is high from C until the
+   edge at which the engine requests its final write. While it is high, the
+   walker interface compares every fill that it holds with the block register
+   and joins each fill of the page once. A fill that had already left the
+   walker interface at C joins when the slice reads it and finds its block
+   copy set. The walker interface marks each fill that it accepts after C. A
+   marked fill of the page with the new owner's key is kept instead: its
+   sharers go to the engine's owner register and get no pass, since the
+   walker gave that access under the new owner after the handshake. A marked
+   fill with another key joins. A joined or kept fill carries its joined flag
+   to the slice, which never writes it, even after the block copy has
+   cleared, but frees the page's MSHR entry.
 4. The engine waits until no cluster is left to serve, no pass runs and no
    marked scoreboard entry remains.
 5. The slice runs the engine's final read-modify-write. It reads the set again
-   and forms the new word {tag, new key, no sharers, valid}, for the page's way
+   and forms the new word {tag, new key, sharers, valid}, for the page's way
    if present and otherwise for a victim way (invalid first, then
    uncorrectable, then round-robin). For a final read at slot r, the
    decision edge D is r + 3, and the write goes ahead only if no cluster
    joined since the wait ended. Otherwise it is cancelled, its slot stays
-   idle and the engine returns to step 2.
+   idle and the engine returns to step 2. The sharers are the owner register:
+   every cluster of a fill that joined or was kept during the command. A
+   cluster given access again after its purge is so flushed by the next
+   reassignment of the page.
 6. The write lands at edge W = r + 4. The slice clears its block copy at W+1
    and reports it, and the engine then responds and clears its block
    register.
@@ -265,8 +272,9 @@ request from this tracker, so a late acknowledge of abandoned or earlier work
 cannot complete a pass while the cluster still holds lines.
 
 The engine's two accesses to the slice are kept apart so that fills carry on
-during the passes. Since every fill of the page joins in the walker interface,
-holding one read-modify-write across the whole sequence would lose no sharer,
+during the passes. Since every fill of the page joins or is kept in the walker
+interface, holding one read-modify-write across the whole sequence would lose
+no sharer,
 but it would hold back every fill of the slice for the length of the passes.
 The block copy is cleared the edge after the write rather than with
 it, because a check that read the set at W-1 sees the old word and reaches its
@@ -277,7 +285,12 @@ after the write as ordinary fills. The engine's access outranks fill reads and a
 slice runs one read-modify-write at a time, so they read the new word. Under the
 walker's rules they carry the new owner's key, and their sharers are added. If
 the write is cancelled, ``join_open`` rises again and the fills still queued
-join.
+join or are kept, and a fill that a slice already holds joins there.
+
+Fills accepted after C are kept rather than joined because the walker may give
+a cluster access once the handshake has happened. A join would start a pass
+that purges that cluster, the cluster would touch the page again, and the
+walker's next fill would start another pass, so the command would not end.
 
 The fills queued at C must join because a fill can wait in the two-entry skid
 buffer behind a fill for a busy slice and reach its own slice only after the
@@ -1221,130 +1234,14 @@ scoreboard entries, the engine's accesses and the read-modify-writes, and only
 the stalls and bypasses stated in this document. The run record of the protocol
 models gives the sizes, the traces and the properties in full.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 9 25 11 7 28
-
-   * - Configuration
-     - Model
-     - Setting
-     - States
-     - Time (s)
-     - Result
-   * - ``messages``
-     - messages
-     - two lines, no core reset
-     - 44,782,016
-     - 126
-     - pass
-   * - ``messages-reset``
-     - messages
-     - one line, one core reset
-     - 22,466,814
-     - 51
-     - pass
-   * - ``messages-drain``
-     - messages
-     - two lines, one core reset, five environment actions, liveness
-     - 43,875,906
-     - 115
-     - pass
-   * - ``pipeline``
-     - pipeline
-     - one slice, one port, two pages
-     - 1,389,674
-     - 64
-     - pass
-   * - ``purge-after-flushes``
-     - messages
-     - purge sent after the line flushes
-     - 1,598,346
-     - 5
-     - fails: page released while a cluster holds it
-   * - ``grant-without-fill``
-     - messages
-     - access granted without a fill
-     - 3,921
-     - 0
-     - fails: sharers recorded
-   * - ``stale-fill-dropped``
-     - messages
-     - every fill that meets a stale MSHR entry dropped
-     - 15,157,051
-     - 29
-     - fails: sharers recorded
-   * - ``no-commit-confirmation``
-     - messages
-     - commands re-issued without the commit confirmation, one line, one
-       core reset
-     - 1,112,958
-     - 3
-     - fails: page released with an allowed write uncommitted
-   * - ``walker-owner-late``
-     - messages
-     - walker names the new owner at the response
-     - 359,992
-     - 1
-     - fails: sharers recorded
-   * - ``walker-sharers-cleared``
-     - messages
-     - walker drops the sharers when it names the new owner
-     - 20,376
-     - 0
-     - fails: sharers recorded
-   * - ``join-at-slice``
-     - messages
-     - fills join only at the slice
-     - 2,040,125
-     - 5
-     - fails: page released while a cluster holds it
-   * - ``queued-fill-not-joined``
-     - messages
-     - fills queued at C not joined
-     - 4,019,578
-     - 8
-     - fails: old key allowed after the reassignment was accepted
-   * - ``joined-fill-written``
-     - messages
-     - joined fill written after the block copy clears
-     - 5,100,051
-     - 9
-     - fails: old key allowed after the reassignment was accepted
-   * - ``grant-before-command``
-     - messages
-     - walker grants between naming the new owner and the command
-     - 2,075
-     - 0
-     - fails: sharers recorded
-   * - ``acknowledge-one-edge``
-     - messages
-     - cluster done one edge after its handshake
-     - 2,293,135
-     - 4
-     - fails: page released while a cluster holds it
-   * - ``acknowledge-pulse``
-     - messages
-     - ``fab_ack`` a pulse, one line, one core reset
-     - 1,840,757
-     - 3
-     - fails: page released while a cluster holds it
-   * - ``pipeline-clear-with-write``
-     - pipeline
-     - block copy cleared at W
-     - 27,692
-     - 1
-     - fails: old key allowed after the reassignment was accepted
-   * - ``pipeline-join-at-slice``
-     - pipeline
-     - fills join only at the slice
-     - 7,411
-     - 1
-     - fails: new owner written while a cluster holds the page
-
-Every fault variant fails as expected, each on the property shown. The set
-runs in 9 minutes on 15 threads. State counts of the passing runs vary by a few
-percent between runs, because the symmetry reduction is heuristic and the
-threads race. Each counterexample becomes a testbench case.
+``make model`` runs four passing configurations (``messages``,
+``messages-reset``, ``messages-drain`` and ``pipeline``) and one fault variant
+for each rule below, each with a constant of the model changed. The message
+model also bounds the passes of one reassignment (``PASS_LIMIT``), and the
+variant ``late-fills-join``, the earlier rule for fills accepted after the
+command's edge, fails on that bound. The run record of the protocol models
+gives each configuration's states, time and result (run Q2). Each
+counterexample becomes a testbench case.
 
 The models needed the following decisions, which this document and the
 interface specification state:
@@ -1356,8 +1253,11 @@ interface specification state:
   cluster is removed only after a reassignment purged it and only if it has not
   been granted the page since. Between naming the new owner and the command's
   handshake the walker grants no access to the page.
-* Fills of the page queued in the walker interface at C join, and a joined
-  fill is never written (step 3 of Reassignment).
+* Fills of the page queued in the walker interface at C join, a fill accepted
+  after C with the new owner's key is kept for the final write, and neither is
+  ever written (step 3 of Reassignment).
+* After a reassignment has purged a cluster, the walker gives it access again
+  only once a new fill with its bit has been accepted.
 * A cluster works on a flush or purge only after its ``fab_ack`` has fallen.
 * The memory controller drops a denied write, so dirty lines of the old owner
   that are written back after C are lost. It treats a check left without a
@@ -1777,7 +1677,9 @@ there: uncontended verdicts within 6 cycles from every port to every slice,
 scoreboard's loop, since a request leaves the MSHR at the take and a verdict
 does not wait for it, so the least depth for full rate stays 44 (Scoreboard).
 Any later RTL change needs a reason from a report, a review or a failing
-test, and is listed with it in the runs table.
+test, and is listed with it in the runs table. Release 1.4's four repairs are
+such changes, each with a test that fails without it, and review RA1 added
+the owner register's joined sharers (runs L1 to L3 in the runs table).
 
 Run G3 left the MSHR requests as the worst class at placement, with the path
 crossing the die three times: the round-robin over the slices sat at the west

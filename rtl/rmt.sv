@@ -216,8 +216,6 @@ module rmt #(
   logic [3:0][23:0]     slice_join_sharers;
   logic                 walker_join_valid;
   logic [23:0]          walker_join_sharers;
-  logic                 owner_valid;
-  logic [23:0]          owner_sharers;
   logic [23:0]          eng_wr_sharers;
   logic [3:0]           slice_init_done;
   logic                 init_done;
@@ -446,8 +444,6 @@ module rmt #(
     .slice_join_sharers  (slice_join_sharers),
     .walker_join_valid   (walker_join_valid),
     .walker_join_sharers (walker_join_sharers),
-    .owner_valid         (owner_valid),
-    .owner_sharers       (owner_sharers),
     .mark_valid          (mark_valid),
     .marked_pending      (marked_pending),
     .fab_load            (fab_load),
@@ -503,9 +499,7 @@ module rmt #(
     .blk_page      (blk_page),
     .blk_key       (blk_key),
     .join_valid    (walker_join_valid),
-    .join_sharers  (walker_join_sharers),
-    .owner_valid   (owner_valid),
-    .owner_sharers (owner_sharers)
+    .join_sharers  (walker_join_sharers)
   );
 
   // configuration registers across the apb clock

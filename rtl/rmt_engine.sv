@@ -39,8 +39,6 @@ module rmt_engine (
   input  logic [3:0][23:0]  slice_join_sharers,
   input  logic              walker_join_valid,
   input  logic [23:0]       walker_join_sharers,
-  input  logic              owner_valid,
-  input  logic [23:0]       owner_sharers,
 
   // scoreboard marking
   output logic              mark_valid,
@@ -95,7 +93,6 @@ module rmt_engine (
   logic [23:0]  needs_pass_q;
   logic [23:0]  owner_sharers_q;
   logic [23:0]  pass_set_q;
-  logic [23:0]  load_q;
   logic         purge_q;
   logic [5:0]   line_q;
 
@@ -185,7 +182,6 @@ module rmt_engine (
       needs_pass_q <= '0;
       owner_sharers_q <= '0;
       pass_set_q <= '0;
-      load_q <= '0;
       purge_q <= 1'b0;
       line_q <= '0;
     end else begin
@@ -196,11 +192,12 @@ module rmt_engine (
         needs_pass_q <= needs_pass_q | joins;
       end
       // The new owner's entry keeps every cluster that joined or was kept, so that the next
-      // reassignment flushes a cluster that the walker gives access again after its purge.
+      // reassignment flushes a cluster that the walker gives access again after its purge. The
+      // walker interface's sharers include kept fills, and are zero without a match.
       if (blk_set_q) begin
-        owner_sharers_q <= joins;
+        owner_sharers_q <= joins | walker_join_sharers;
       end else if (blk_valid_q) begin
-        owner_sharers_q <= owner_sharers_q | joins | (owner_valid ? owner_sharers : '0);
+        owner_sharers_q <= owner_sharers_q | joins | walker_join_sharers;
       end
 
       // resume and rejected commands answer from the accepting edge
@@ -243,7 +240,6 @@ module rmt_engine (
           if (|needs_pass_q) begin
             pass_set_q <= needs_pass_q;
             needs_pass_q <= joins;
-            load_q <= needs_pass_q;
             purge_q <= 1'b1;
             line_q <= '0;
             state_q <= PURGE_LOAD;
@@ -254,7 +250,6 @@ module rmt_engine (
         end
 
         PURGE_LOAD: begin
-          load_q <= '0;
           state_q <= PURGE_ACCEPT;
         end
 
@@ -266,14 +261,12 @@ module rmt_engine (
 
         PURGE_ACK: begin
           if (completed) begin
-            load_q <= pass_set_q;
             purge_q <= 1'b0;
             state_q <= FLUSH_LOAD;
           end
         end
 
         FLUSH_LOAD: begin
-          load_q <= '0;
           state_q <= FLUSH_ACCEPT;
         end
 
@@ -283,7 +276,6 @@ module rmt_engine (
               state_q <= FLUSH_ACK;
             end else begin
               line_q <= line_q + 6'd1;
-              load_q <= pass_set_q;
               state_q <= FLUSH_LOAD;
             end
           end
@@ -347,8 +339,8 @@ module rmt_engine (
   assign eng_rd_req = rd_req_q;
   assign eng_wr_req = wr_req_q;
 
-  // fabric requests
-  assign fab_load = load_q;
+  // fabric requests, loaded with the pass's clusters in the load states
+  assign fab_load = ((state_q == PURGE_LOAD) || (state_q == FLUSH_LOAD)) ? pass_set_q : '0;
   assign fab_data = {purge_q, line_q, page_q};
 
   // response

@@ -35,9 +35,7 @@ module rmt_walker_if (
   input  logic [29:0]     blk_page,
   input  logic [9:0]      blk_key,
   output logic            join_valid,
-  output logic [23:0]     join_sharers,
-  output logic            owner_valid,
-  output logic [23:0]     owner_sharers
+  output logic [23:0]     join_sharers
 );
 
   // miss arbitration
@@ -163,30 +161,26 @@ module rmt_walker_if (
 
   // While the engine takes joins, a queued fill of the blocked page joins, so that none can reach
   // the table after the page is released. One accepted after the command's edge with the new
-  // owner's key carries access given under the new owner: its sharers go to the final write
-  // instead, so that they are kept without another pass. Neither is written.
+  // owner's key carries access given under the new owner and is kept instead: it raises no
+  // join_valid, so it gets no pass, and the engine writes the sharers of every matched fill with
+  // the new owner. Neither is written.
   logic [63:0] queued;
 
   always_comb begin
     join_sharers = '0;
-    owner_sharers = '0;
     queued = '0;
     for (int i = 0; i < 2; i++) begin
       queued = fill_entry[i];
       page_match[i] = join_open && fill_entry_valid[i] && !fill_entry_joined[i] && (queued[29:0] == blk_page);
       owner_match[i] = page_match[i] && fill_entry_late[i] && (queued[39:30] == blk_key);
       join_match[i] = page_match[i] && !owner_match[i];
-      if (join_match[i]) begin
+      if (page_match[i]) begin
         join_sharers = join_sharers | queued[63:40];
-      end
-      if (owner_match[i]) begin
-        owner_sharers = owner_sharers | queued[63:40];
       end
     end
   end
 
   assign join_valid = join_match != 2'b00;
-  assign owner_valid = owner_match != 2'b00;
   assign sf_joined = fill_entry_joined[read_index] || join_match[read_index] || owner_match[read_index];
 
   assign count_next = 2'(fill_entry_valid[0]) + 2'(fill_entry_valid[1]) + 2'(fill_push) - 2'(fill_pop);
