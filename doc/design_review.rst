@@ -393,9 +393,8 @@ row says otherwise. Minor rows name the check alone.
        is withdrawn only before it is taken from the slice, that up to three
        taken requests can wait, and that a request reaches the pins at least
        two cycles after its take.
-     - Not covered by a directed test: the locked bench accepts either
-       outcome, and no project test holds ``miss_ready`` low with four slices
-       offering
+     - Not covered by a directed test: the bench accepts either outcome,
+       and no test holds ``miss_ready`` low with four slices offering
    * - RT2
      - A core reset lands on E6 of a miss verdict whose request has not yet
        reached the pins. The pin register is cleared by the early reset, so

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Runs G0 to G6 take release 1.3's RTL to 800 ps for
-release 2.0. Runs T1 to T7 are trials of
+release 2.0. Runs L1 to L3 lay out release 1.4 at 1.125 GHz. Runs T1 to T7 are trials of
 ECO 1 on run S10's final database; their setup and hold figures are the flow's
 own final stage, on its own extraction. Runs U1 to U3 are trials of ECO 2 on
 release 1.1's final database, and V1 to V7 of ECO 3 on theirs. Setup timing is at the SS corner
@@ -395,6 +395,26 @@ parasitics. A dash means that the stage was not reached.
      - -
      - -
      - this row
+   * - L1
+     - d4974e3 with the first form of release 1.4's repairs (uncommitted)
+     - final at 1.125 GHz; sign-off of the layout checks alone
+     - +13.8 (-3.5 global route, +2.5 tree, +0.3 placed)
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 21,055 at the final stage
+     - Release 1.4
+   * - L2
+     - ba83026
+     - final at 1.125 GHz, views
+     - +5.8 (-37.2 global route, +9.2 tree, +4.7 placed)
+     - 0
+     - +3.5 (flow)
+     - 0
+     - -
+     - 21,066 at the final stage
+     - Release 1.4
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).
