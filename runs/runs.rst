@@ -415,6 +415,27 @@ parasitics. A dash means that the stage was not reached.
      - -
      - 21,066 at the final stage
      - Release 1.4
+   * - L3
+     - 8735fac
+     - stopped in the flow: the floorplan check of the same commit failed at
+       53.03%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.4
+   * - L4
+     - ece5db8
+     - final at 1.125 GHz and views, from a fresh clone
+     - +12.9 (+40.3 global route, +7.3 tree, +2.2 placed)
+     - 0
+     - +2.7 (flow)
+     - 0
+     - -
+     - 21,052 at the final stage
+     - Release 1.4
 
 The protocol model runs have their own record (Protocol models), and so do
 the bench and mutant runs (Testbench and mutants).

@@ -9,30 +9,95 @@ SEC-DED code. A reassignment engine changes a page's owner on a command from
 the security processor: it blocks the page, purges and flushes it from every
 sharer cluster, waits for the page's earlier writes to commit, and then writes
 the new owner. It is a flat ASAP7 block at SS 0.63 V 100 C, signed off in the
-modes `func` and `shift`: releases 1.0 to 1.3 at 1.125 GHz (889 ps), and
-release 2.0, in work, on one layout at both 1.125 GHz and 1.25 GHz (800 ps).
+modes `func` and `shift`: releases 1.0 to 1.3 at 1.125 GHz (889 ps). Release
+1.4, new base layers at 1.125 GHz with four repairs of the RTL, is built but
+not yet signed off, and release 2.0, one layout at both 1.125 GHz and 1.25 GHz
+(800 ps), is in work.
 
-![Routed layout of release 1.3, run S13](runs/pictures/final_eco3_small.png)
+![Routed layout of release 1.4, run L4](runs/pictures/final_l4_small.png)
+
+## Release 1.4 (built, not signed off)
+
+Release 1.4 is new base layers built from RTL at 1.125 GHz, with release 1.3's
+outline, macro places, pins, M7 bands and power grid (the floorplan scripts are
+unchanged). Its RTL is release 2.0's frozen RTL (release 1.3's function with
+three timing changes, Release 2.0 below) with four repairs, each with a test in
+the project's testbench that fails on the RTL before it and passes after it:
+
+- A reassignment now ends in bounded time while the walker keeps giving
+  clusters access to the page after the command's handshake. A fill of the
+  page accepted after the command's edge with the new owner's key no longer
+  joins and starts no pass. Its sharers, and those of every fill that joined,
+  are written with the new owner, so the next reassignment flushes them
+  (`doc/interface.rst`, Reassignment; `test=reassign`, fills after the
+  handshake). The protocol models follow the rule, and the earlier rule fails
+  their pass bound (`late-fills-join`, run Q2). The review of the repairs added
+  the joined sharers and the walker's rule for access after a purge
+  (`doc/design_review.rst`, RA1 to RA3).
+- An APB transfer reaches the core only from its access phase, and never at
+  the edge at which an APB reset takes effect, so a write that its requester
+  abandons in the setup phase acts once (`test=apb_reset`, abandoned setup
+  phase at the first and the third `pclk` edge of the reset).
+- `apb_rdata` loads only at a completion that `apb_ready` shows, so an
+  abandoned read's data never reaches it (`test=apb_reset`, abandoned read; the
+  bench now judges `apb_rdata` in the first cycle of every APB reset).
+- A second arming of `INJ_CTRL` that reaches the core as the slice takes the
+  first either merges with it or arms the next table write, and no longer
+  leaves `INJ_CTRL` armed for good (`test=ecc`, re-arm sweep).
+
+The repairs cost 0.3 points of utilization, which took the floorplan check to
+53.03% against 52% plus or minus one point; the engine's fabric load and the
+walker interface's sharer vectors were then merged (commit ece5db8), which
+gives 52.98% (Open items). The flow builds the layout at 1.125 GHz, and `make
+signoff` runs the sign-off of `signoff/rmt.toml` and the own scripts; the
+1.25 GHz sign-off is `make signoff-1g25`.
+
+Run L4 built the layout and the committed views from a fresh clone of commit
+ece5db8 with the flow settings of the clean sign-off run to come. It placed
+at +2.2 ps, read +7.3 ps after the tree and +40.3 ps at global route with no
+overflow, and ended at +12.9 ps of setup and +2.7 ps of hold on the flow's own
+extraction after 208 threshold-voltage swaps, with no routing violation (66
+minutes to GDS on seven threads, and the views 10 minutes later).
+Before it, run L1 took the first form of the repairs through the flow and
+the sign-off's layout checks, which passed apart from one allowance that the
+repairs had made stale (`runs/release_1_4.rst`). One clean `make signoff` of
+release 1.4 has not been run yet (Open items).
+
+| Figure | Target | Measured | Run (commit) |
+|---|---|---|---|
+| Bench and design | pass | 15 of 15 items, 4.000 checks a cycle, verdicts within 6 cycles | local CI run (ece5db8) |
+| Coverage | 90% of lines and branches | 99.6% and 99.4% | local CI run (ece5db8) |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | local CI run (ece5db8) |
+| Protocol models | every run as expected | 19 of 19 (`messages-drain` run again after its five-minute limit under load) | Q2 (8735fac models) |
+| Utilization after halos | 52% plus or minus 1 | 52.98% at placement (floorplan check) | local CI run (ece5db8) |
+| Setup at SS, 889 ps, flow's final stage | slack at least 0 | +12.9 ps on the flow's extraction | L4 (ece5db8) |
+| Hold, flow's final stage | slack at least 0 | +2.7 ps on the flow's extraction | L4 (ece5db8) |
+| Layout checks of `signoff` (timing at every corner and mode, slew, port skew, clock slew, IR drop, DRC, LVS and the rest) | pass | passed on run L1's layout, the first form of the repairs, except `structure` on an allowance that the repairs made stale and that was removed: setup +13.8 ps, hold +3.3 ps (FF), 83.4 mW at TT | L1 (d4974e3 with the first repairs) |
+| SLVT share | at most 32% | 18.28% | L1 |
+| Unintended clock skew at SS | at most 47 ps (own) | 65.9 ps, over | L1 |
+| Complete sign-off | `SIGNOFF PASS` | not run | - |
 
 ## Release 2.0 (in work)
 
 Release 2.0 is to be new base layers built from RTL: one layout, with release
 1.3's outline, pins, SRAMs, function and interface, signed off by
 `signoff/rmt.toml` at 1.125 GHz and by `signoff/rmt_1g25.toml` at 1.25 GHz.
-It is not released yet. What stands on main:
+It is not released yet, and its work waits for release 1.4. What stands on
+main:
 
-- `rtl/` is release 1.3's RTL: release 1.0's sources with the changes of ECO 1
-  (pin registers on the handshake outputs, the early term of the domain
-  resets) and ECO 3 (the APB error flag only at a completion, revision 0x02)
-  written into them. `tb/` and `tests/cases/` are release 1.3's testbench as
-  the lock holds it. `signoff run signoff/rmt.toml --only lock,design,bench`
-  passes on it: bench 15 of 15 items, 4 checks per cycle, verdicts within 6
-  cycles (run G0, commit 7a592cf).
+- Release 1.3's RTL: release 1.0's sources with the changes of ECO 1 (pin
+  registers on the handshake outputs, the early term of the domain resets)
+  and ECO 3 (the APB error flag only at a completion, revision 0x02) written
+  into them, with release 1.3's testbench. `signoff run signoff/rmt.toml
+  --only lock,design,bench` passed on it: bench 15 of 15 items, 4 checks per
+  cycle, verdicts within 6 cycles (run G0, commit 7a592cf). `rtl/` now also
+  holds release 1.4's repairs (Release 1.4).
 - The constraints take the core period and the port budgets of the speed
   grade from the variables `RMT_CLK_PS`, `RMT_SOUTH_PS`, `RMT_NORTH_PS` and
   `RMT_WEST_PS`, and stop without them. Each sign-off configuration sets them
-  for its modes; `make` sets 800, 320, 441 and 360 ps for the flow, which
-  builds the layout at the faster grade. Both configurations include
+  for its modes. `make` sets 889, 355, 490 and 400 ps for the flow, which
+  builds release 1.4 at 1.125 GHz; the G runs below set 800, 320, 441 and
+  360 ps on the command line. Both configurations include
   `signoff/rmt_block.toml`, the part that they share.
 - Three RTL changes followed from the path classes at 800 ps: the engine
   reads its ready pin register, a stage register in the walker interface
@@ -63,7 +128,7 @@ It is not released yet. What stands on main:
 | Setup at global route, RTL with the four offers | slack at least 0 | +3.9 ps (TNS 0), hold +12.7 ps | G4 (f2a5d8d RTL, tree of 603f5f3) |
 | Coverage and mutants, frozen RTL | 90%; 26 of 30 and 14 of 20 | 99.8% lines, 99.7% branches; 28 of 30 and 18 of 20 | local CI run of 8be6042 |
 
-Closed on main: release 1.3's function in `rtl/` with the locked bench; both
+Closed on main: release 1.3's function in `rtl/` with release 1.3's bench; both
 grades configured from one constraint set; placed timing at 800 ps within 1%;
 the RTL freeze; unintended skew within its budget at the tree stage. Open:
 routed timing at 800 ps, the floorplan re-derivation, power, spares, views,
@@ -90,8 +155,9 @@ only releases 1.1 to 1.3 are kept at that commit and have left main.
 `build/release_1/` and runs that commit's own make there
 (`RELEASE_1_GOALS`, by default its `make signoff THREADS=12
 SIGNOFF_FLAGS=--release`, about 4.5 hours). In that tree `signoff` compares
-the project with the lock of today, which holds release 1.3's testbench and
-the 1.25 GHz limits, so its lock item is not that of run S13. How far the rule
+the project with the lock of today, which holds the 1.25 GHz limits and the
+limits' planned size of 48,000 cells, so its lock item is not that of run
+S13. How far the rule
 was run: see Open items.
 
 File names, make goals and configurations named in the sections on releases
@@ -311,13 +377,14 @@ ImageMagick for `make pictures`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff` at 1.125 GHz, the lock and design checks at 1.25 GHz, the four-state reset simulation, the flow through global placement at 800 ps, the floorplan check and `signoff run --early` on the placed database at both grades (with `make -j3`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff` at 1.125 GHz, the lock and design checks at 1.25 GHz, the four-state reset simulation, the flow through global placement at 1.125 GHz, the floorplan check and `signoff run --early` on the placed database at both grades (with `make -j3`) |
 | `make bench` | the testbench's eleven runs of `design.json`, for development |
 | `make mutants` | the mutant check through `signoff` |
 | `make model` | the two Murphi models and their fault variants (outside CI, about 9 minutes) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages at the speed grade of the `RMT_*` variables (by default 1.25 GHz); each is redone when the content of its inputs or the grade changes (`eco` is the split and threshold-voltage repair after routing) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages at the speed grade of the `RMT_*` variables (by default 1.125 GHz); each is redone when the content of its inputs or the grade changes (`eco` is the split and threshold-voltage repair after routing) |
 | `make path-classes` | the worst setup and hold paths of a flow stage by unit class, with the logic, wire and boundary share of each class's worst path (`PATH_STAGE`, `PLACED=1` for a placed stage) |
-| `make signoff` | the flow to GDS, the views, the complete `signoff` run of each grade and the own scripts; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the views, the complete `signoff` run of `signoff/rmt.toml` and the own scripts; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff-1g25` | the complete `signoff` run of `signoff/rmt_1g25.toml` on the same layout and views |
 | `make releases-1` | releases 1.0 to 1.3, rebuilt by commit 175409c's own make in a git work tree under `build/release_1/` |
 | `make clock-skew` | the unintended clock skew at SS on the final layout's extraction, failing above the budget of `CLOCK_SKEW_BUDGET_PS` (47 ps, `doc/plan.rst`, Clock tree at 800 ps) |
 | `make spare-reach` | the reach and area of the free spare groups on a final database |
@@ -333,11 +400,34 @@ ImageMagick for `make pictures`.
 - `doc/interface.rst`: what is seen at the ports and registers.
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: notes for the chip's integrators: hand-off views, outline, pins, M7 bands, supplies, budgets and the rules at the ports.
-- `views/`: release 1.0's abstract and timing models, generated by `make views` at commit ef1f7e4; release 2.0's views will replace them. The views of releases 1.1 to 1.3 are kept at commit 175409c.
+- `views/`: release 1.4's abstract and timing models, generated by `make views` from run L4's final database (commit ece5db8). The views of releases 1.0 to 1.3 are kept at commit 175409c.
 - `tests/cases/`: the directed reset cases that the testbench reads. No test input is taken from elsewhere, so there is no `tests/fixtures/`.
 - `runs/runs.rst`: the table of runs, with a record of each.
 
 ## Open items
+
+Release 1.4:
+
+- Release 1.4 is not signed off: one clean `make signoff` of the commit that
+  holds its views has not been run yet. Run L4 built the layout and the committed views of commit ece5db8; the sign-off command has judged release 1.4's RTL only through CI's checks and run L1's layout (`runs/release_1_4.rst`).
+- The unintended clock skew of the final layout is over the tree plan's
+  budget of 47 ps, so `make clock-skew` fails: 65.9 ps at SS on run L1's
+  layout, from late leaves of slice 0 against early ones of slice 1. The tree
+  steps were planned at the tree stage, where run G5 read 43.2 ps. The row
+  `clock-skew` in `signoff/pending` holds it. Release 1.3's sign-off read
+  93.7 ps.
+- The floorplan check passes at 52.98% after halos, 0.02 points inside its
+  band of 52% plus or minus one point (commit ece5db8); synthesis maps the
+  identical slices to areas up to 18 um2 apart from one RTL to the next, so a
+  later change can leave the band (`runs/release_1_4.rst`).
+- The bench checks that the sharers of a fill kept after the command's edge
+  are flushed by the next reassignment, but accepts a joined fill's sharers
+  whether or not the final write records them, so the recording of joined
+  sharers (review RA1) has no directed test.
+- Review rows RA2 (a held fill's join cancels the first final write and adds a
+  second pass, which the message model leaves out) and RA3 (a transfer
+  refused at R-1 completes at R under an APB reset) have no directed test;
+  each was seen in the review's own simulation only.
 
 Release 2.0:
 
@@ -354,17 +444,18 @@ Release 2.0:
 - The floorplan (macro places, channels, pin positions), the power figures at
   1.25 GHz, the spares in the base layers, the views and the sign-off at
   both grades of release 2.0 are not done yet.
-- On the frozen RTL the locked bench lets mutant 106 survive besides 13, 26
-  and 99 (the scoreboard's allocation compare of one port and entry stuck
-  at 0): 28 of 30 and 18 of 20 control mutants caught, against 19 of 20 on
-  release 1.3 (local CI run of commit 8be6042). The bench is locked and is not
-  edited; the row `bench-mutants` in `signoff/pending` holds the figure, and
-  the cause of 106 is not analysed yet.
+- On release 1.4's RTL the bench lets mutants 6, 13, 22 and control mutant
+  100 survive: 27 of 30 and 19 of 20 caught (local CI run of commit ece5db8).
+  Mutant 100 removes the cancel of a final write by a join in its decision
+  cycle, which no test provokes (review row RA2). The row `bench-mutants` in
+  `signoff/pending` gives each with the cause read from the mutation; none
+  was simulated, and no better test has been written yet. On release 2.0's
+  frozen RTL before the repairs, release 1.3's bench let mutant 106 survive
+  besides 13, 26 and 99 (28 of 30 and 18 of 20, local CI run of commit
+  8be6042).
 - The planted fault of `make clock-skew` has not been run on a layout that
   passes the check; the check itself was seen to fail on a release 1.0
   database (92.0 ps).
-- `views/` still holds release 1.0's views, so the `rebuilt` item of either
-  configuration fails on a new layout until release 2.0's views are committed.
 - `make releases-1` was run in this work only as far as its first step, the
   work tree of commit 175409c and that commit's synthesis (run G0R); the full
   rebuild of releases 1.0 to 1.3 (about 4.5 hours) was not run again after run
@@ -374,7 +465,7 @@ Release 2.0:
   specification have no directed test (`doc/design_review.rst`, RT1 and RT2):
   a fill that frees an entry whose request was already taken, with
   `miss_ready` held low and all four slices offering, and a core reset on E6
-  of a miss whose request has not reached the pins. The locked bench accepts
+  of a miss whose request has not reached the pins. The bench accepts
   either outcome of the first and places no reset on the second.
 - In test mode, for two edges after a reset pin rises, the walker interface
   can hold a miss request in its valid register while the pin register is
@@ -401,9 +492,10 @@ Releases 1.0 to 1.3:
   as mutants 13, 26 and 99 (run S12, commit 0069911; S11 the same): 28 of 30
   and 19 of 20 caught. Release 1.3's RTL leaves the same three (run S13,
   commit 175409c).
-- `make model` fails on one fault run, `queued-fill-not-joined`, which stops
-  on another ownership assertion than the one it expects (run Q1, commit
-  64cb867, `runs/model.rst`).
+- `make model` can fail on one fault run, `queued-fill-not-joined`, which
+  stops on another ownership assertion than the one it expects, depending on
+  the search order (run Q1, commit 64cb867; it gave its expected result in run
+  Q2, `runs/model.rst`).
 - The router's incremental pass can stop with DRT-1231 on a pin of a net that
   the split stage did not touch (runs S4 and S6). The fault lies in the
   router, so `flow/split.sh` runs the stage again with that net routed again.
@@ -443,9 +535,8 @@ Releases 1.0 to 1.3:
   in reset (EC6). Release 1.3 fixes both (run S13, commit 175409c);
   `test=apb_slverr` fails on release 1.2's RTL and passes on release 1.3's.
 - `apb_rdata` can take an abandoned read's data for one cycle as an APB reset
-  takes effect, in every release, although the port table says it is held
-  until the next completion (ER2). The bench does not judge `apb_rdata` in
-  that cycle.
+  takes effect, in releases 1.0 to 1.3, although the port table says it is
+  held until the next completion (ER2). Release 1.4 repairs it.
 - ECO 3 was meant to leave M5 and above unchanged, but three rewired nets
   reach M5 (`u_regs/_0041_` for 0.19 um, `u_regs/_1213_` for 1.30 um and
   `u_regs/_2748_` for its whole vertical run of 24.4 um), so V4 and M5 change
