@@ -73,8 +73,8 @@ release 1.4 has not been run yet (Open items).
 | Setup at SS, 889 ps, flow's final stage | slack at least 0 | +12.9 ps on the flow's extraction | L4 (ece5db8) |
 | Hold, flow's final stage | slack at least 0 | +2.7 ps on the flow's extraction | L4 (ece5db8) |
 | Layout checks of `signoff` (timing at every corner and mode, slew, port skew, clock slew, IR drop, DRC, LVS and the rest) | pass | passed on run L1's layout, the first form of the repairs, except `structure` on an allowance that the repairs made stale and that was removed: setup +13.8 ps, hold +3.3 ps (FF), 83.4 mW at TT | L1 (d4974e3 with the first repairs) |
-| SLVT share | at most 32% | 18.28% | L1 |
-| Unintended clock skew at SS | at most 47 ps (own) | 65.9 ps, over | L1 |
+| SLVT share | at most 32% | 18.28% | L1 (d4974e3 with the first repairs) |
+| Unintended clock skew at SS | at most 47 ps (own) | 65.9 ps, over | L1 (d4974e3 with the first repairs) |
 | Complete sign-off | `SIGNOFF PASS` | not run | - |
 
 ## Release 2.0 (in work)
@@ -409,10 +409,13 @@ ImageMagick for `make pictures`.
 Release 1.4:
 
 - Release 1.4 is not signed off: one clean `make signoff` of the commit that
-  holds its views has not been run yet. Run L4 built the layout and the committed views of commit ece5db8; the sign-off command has judged release 1.4's RTL only through CI's checks and run L1's layout (`runs/release_1_4.rst`).
+  holds its views has not been run yet. Run L4 built the layout and the
+  committed views of commit ece5db8; the sign-off command has judged release
+  1.4's RTL only through CI's checks, and the layout checks only on run L1's
+  layout (`runs/release_1_4.rst`). `make clock-skew` has not been run on L4.
 - The unintended clock skew of the final layout is over the tree plan's
-  budget of 47 ps, so `make clock-skew` fails: 65.9 ps at SS on run L1's
-  layout, from late leaves of slice 0 against early ones of slice 1. The tree
+  budget of 47 ps, so `make clock-skew` fails: 65.9 ps at SS on the layout of
+  run L1 (d4974e3 with the first repairs), from late leaves of slice 0 against early ones of slice 1. The tree
   steps were planned at the tree stage, where run G5 read 43.2 ps. The row
   `clock-skew` in `signoff/pending` holds it. Release 1.3's sign-off read
   93.7 ps.
