@@ -27,7 +27,9 @@ second ``INJ_CTRL`` arming at the take), which worked fills of the blocked
 page at each edge around the command and the final write, back-to-back
 commands, commits and marks together, and APB and core resets in each phase
 of a transfer through the RTL of that change, again with its own simulations
-outside the repository.
+outside the repository. Row RA4 comes from the bench case for joined sharers
+(``test=reassign``), which places a fill of the page with the new owner's key
+at each edge up to six before the command.
 Bench tests are
 named by ``test=`` and model runs by their ``make model`` configuration. Each
 serious row names the runs that cover it on the frozen design. Its bench tests
@@ -428,8 +430,9 @@ row says otherwise. Minor rows name the check alone.
        kept during the command, and the walker's rule asks for a new fill
        after a purge before access is given again (interface
        specification, Reassignment and Integration rules).
-     - ``test=reassign`` (fills after the command's edge); model runs
-       ``messages`` and ``pipeline`` of run Q2
+     - ``test=reassign`` (fills after the command's edge, and joined sharers
+       with a fill at the command's edge); model runs ``messages`` and
+       ``pipeline`` of run Q2
    * - RA2
      - The message model asserted that under the walker's rules every join
        lands in the first pass. The RTL's slice serves the engine's set read
@@ -448,4 +451,21 @@ row says otherwise. Minor rows name the check alone.
      - minor
      - The interface specification's APB reset and its row for the setup
        phase say that a refused transfer can complete at R.
-     - Not covered by a directed test; seen in the review's own simulation
+     - ``test=apb_reset`` (a refused transfer set up at R-3 to R, read and
+       write, at three phases of the reset's fall)
+   * - RA4
+     - Page P present with sharer 1 under the old key. The walker names the
+       new owner and sends a fill of P with the new owner's key and sharers 1
+       and 5 five edges before the command. The fill reaches the table first
+       and is dropped as a fill of another key, so cluster 5 gets no pass and
+       is not recorded. The walker's rules as worded let it give cluster 5
+       access after the handshake on that fill, and the next reassignment of
+       P then made no pass to cluster 5 while it held P.
+     - serious
+     - The walker gives access after the handshake only on a fill accepted
+       after the handshake's edge (interface specification, Reassignment,
+       Requests that meet and Integration rules). The RTL is unchanged.
+     - ``test=reassign`` (joined sharers: fills 0 to 6 edges before the
+       command, each joined fill served again by the next reassignment, each
+       dropped one counted and given no pass); not modelled, since the
+       model's walker gives access at its fill's acceptance

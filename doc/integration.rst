@@ -982,6 +982,12 @@ Table walker
    * - From naming the new owner until the reassign command's handshake, give
        no cluster access to the page.
      - ``grant-before-command``
+   * - After the handshake, give access only once a fill carrying the
+       cluster's bit has been accepted after the handshake's edge. A fill with
+       the new owner's key accepted earlier can reach the table before the
+       engine reads the set, and is then dropped as a fill of another key.
+     - not modelled (the model's walker gives access at its fill's
+       acceptance); ``test=reassign``, joined sharers
 
 Fills do not wait for the miss port, so a walker that holds misses back does
 not stop the fills that free MSHR entries.

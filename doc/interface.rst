@@ -548,11 +548,13 @@ Cluster c is done at the first rising edge, at least two edges after its last
 handshake, at which ``fab_ack[c]`` is high. Clusters outside S receive nothing.
 If the sharer vector is empty, no pass is made.
 
-A fill of the page accepted at C or before that had not been written when the
+A fill of the page accepted at C or before that had not been applied when the
 engine read the set, including a fill still queued in the tracker at C, joins
 its sharer bits to the clusters still to be served. A cluster that joins while
 a pass runs is served again by a later pass, even if the running pass also
-covers it. Passes repeat until no cluster is left to serve.
+covers it. Passes repeat until no cluster is left to serve. A fill applied
+before the read is an ordinary fill (Misses and fills), so one with the new
+owner's key is dropped and its sharers get no pass.
 
 A fill of the page accepted after C, before the engine requests its final
 write, carries access that the walker gave under the new owner. If it carries
@@ -622,8 +624,10 @@ Requests that meet
        allowed under the old key. A check accepted before C may be allowed, and
        the new owner is then not written until its commit has been sampled.
    * - A fill of the page accepted at C or before
-     - Written before the engine reads the set, so that its sharers are
-       flushed, or joined and never written. Its sharers get a later pass.
+     - Applied before the engine reads the set, or joined and never written.
+       Applied with the page's key, its sharers are added and flushed. Applied
+       with another key, such as the new owner's, it is dropped and counted,
+       and its sharers get no pass. A joined fill's sharers get a later pass.
    * - A fill of the page accepted after C until the engine requests its
        final write
      - Never written. With the new owner's key, its sharers are written with
@@ -966,7 +970,11 @@ Table walker:
   owner accepted at the fill port. Keep the old owner's sharers in fills of
   the page until the response.
 - From naming the new owner until the reassign command's handshake, give no
-  cluster access to the page.
+  cluster access to the page. After the handshake, give access only once a
+  fill carrying the cluster's bit has been accepted after the handshake's
+  edge. A fill with the new owner's key accepted earlier can reach the table
+  before the engine reads the set, and is then dropped as a fill of another
+  key.
 
 Security processor:
 

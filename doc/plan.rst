@@ -1252,7 +1252,8 @@ interface specification state:
 * The walker's fills carry its whole sharer set for the page, from which a
   cluster is removed only after a reassignment purged it and only if it has not
   been granted the page since. Between naming the new owner and the command's
-  handshake the walker grants no access to the page.
+  handshake the walker grants no access to the page, and after the handshake
+  it grants access only on a fill accepted after the handshake's edge.
 * Fills of the page queued in the walker interface at C join, a fill accepted
   after C with the new owner's key is kept for the final write, and neither is
   ever written (step 3 of Reassignment).

@@ -184,6 +184,7 @@ module rmt_tb;
     int responded;
     bit [1:0] status;
     bit done;
+    fill_t fill;
   endclass
 
   command_t command_queue[$];
@@ -502,9 +503,12 @@ module rmt_tb;
         if (fill.sharers[c])
           x.join_edge[c] = edge_now;
     end
+    // a fill accepted at the command's edge is still queued in the tracker, so it joins
     settling = 0;
-    if (x != null)
-      settling = still_settling(x);
+    if (x != null) begin
+      settling = still_settling(x) || edge_now == x.accepted;
+      record_join(x, fill.sharers, settling);
+    end
     model_fill(fill.page, fill.key, fill.sharers, edge_now, x != null, settling, fill.injection);
     misses_taken_by_fill(fill.page);
     slice_last_fill[slice_of(fill.page)] = edge_now;
@@ -646,6 +650,7 @@ module rmt_tb;
         return offer_check(p, page, key, -1, 0);
       end
       3: return stream_check(p);
+      4: return edge_stream_check(p);
       2: begin
         slice = (p + ((edge_now - workload_start) / 128)) % 4;
         if (slice_pages[slice].size() == 0)
@@ -705,6 +710,8 @@ module rmt_tb;
     if (fill_offered != null)
       if (command.op == OP_REASSIGN && !command.bogus && fill_offered.page == command.page)
         return 0;
+    if (command.fill != null && fill_offered != null)
+      return 0;
     return 1;
   endfunction
 
@@ -918,6 +925,14 @@ module rmt_tb;
           command_offered.old_key = owner_of(command_offered.page);
           command_offered.keyed = 1;
           walker_owner[int'(command_offered.page)] = command_offered.key;
+        end
+
+        // a fill that the walker offers together with the command
+        if (command_offered.fill != null) begin
+          fill_offered = command_offered.fill;
+          command_offered.fill = null;
+          fill_valid <= 1;
+          fill_data <= {fill_offered.sharers, fill_offered.key, fill_offered.page};
         end
       end
     if (command_offered != null) begin
@@ -1514,6 +1529,7 @@ module rmt_tb;
   task automatic busy_sweep();
     bit [29:0] page;
     bit [9:0] key;
+    bit [9:0] old_key;
     command_t command;
     int first;
     int due;
@@ -1538,6 +1554,29 @@ module rmt_tb;
       first = edge_now + int'($floor(($realtime + 10.0 - core_edge_time) / core_period));
       due = first + offset;
       send_fill(page, key, 24'(1 << ((offset + 6) % 24)), 0, 0, due);
+      @(posedge pclk);
+      engine_read(REG_STATUS, 1);
+      if (apb_setup_edge != first)
+        fail($sformatf("busy sweep: setup sampled at edge %0d, %0d was expected", apb_setup_edge, first));
+      wait_passes();
+      release_holds(page);
+      wait_command(command);
+      wait_quiet();
+    end
+
+    // the same read across a fill under the old key, which joins, so that the sample meets the
+    // first cycle of the pass that serves it
+    for (int offset = 1; offset < 10; offset++) begin
+      old_key = owner_of(page);
+      key = 10'(10'h340 + offset);
+      check_on(0, page, old_key, -1, 1);
+      wait_verdicts();
+      command = make_command(OP_REASSIGN, page, key);
+      send_command(command);
+      wait_passes();
+      @(posedge pclk);
+      first = edge_now + int'($floor(($realtime + 10.0 - core_edge_time) / core_period));
+      send_fill(page, old_key, 24'(1 << (offset + 8)), 0, 0, first + offset);
       @(posedge pclk);
       engine_read(REG_STATUS, 1);
       if (apb_setup_edge != first)
@@ -1740,8 +1779,119 @@ module rmt_tb;
     endcase
   endfunction
 
+  // one port alone on the page, old and new key in turn, so that a check is taken at every edge
+  bit edge_stream_new;
+  check_t edge_stream[$];
+
+  function automatic check_t edge_stream_check(int p);
+    check_t check;
+    if (p != 0)
+      return null;
+    check = offer_check(p, stream_page, edge_stream_new ? stream_new : stream_old, -1, 0);
+    edge_stream_new = !edge_stream_new;
+    edge_stream.push_back(check);
+    return check;
+  endfunction
+
+  // checks of the page taken at the response edge see the new owner, whichever slice holds it
+  task automatic response_edge_case(bit [29:0] pages[$]);
+    command_t command;
+    bit seen;
+    foreach (pages[k]) begin
+      stream_page = pages[k];
+      stream_old = owner_of(pages[k]);
+      stream_new = 10'(10'h2C0 + k);
+      edge_stream.delete();
+      gen_mode = 4;
+      wait_edges(4);
+      command = make_command(OP_REASSIGN, pages[k], stream_new);
+      send_command(command);
+      wait_command(command);
+      wait_edges(12);
+      gen_mode = 0;
+      wait_quiet();
+      seen = 0;
+      foreach (edge_stream[i])
+        if (edge_stream[i].accepted == command.responded)
+          seen = 1;
+      if (!seen)
+        fail($sformatf("response edge: no check of page %08h was taken at the response edge %0d", pages[k],
+                       command.responded));
+    end
+    edge_stream.delete();
+  endtask
+
+  // fills of a page without sharers from four edges before the command's edge up to it, some
+  // behind a fill of another page of the slice, which then holds them past the engine's set read
+  // and lets their join cancel the first final write
+  task automatic join_sweep(bit [29:0] page);
+    bit [29:0] other;
+    bit [9:0] key;
+    bit [23:0] sharer;
+    command_t command;
+    fill_t fill;
+    reassign_t x;
+    int start;
+    int joiner;
+    int point;
+    other = make_page(slice_of(page), 201, 16'h0778);
+    set_clusters(100, 1, 2, 0, 0);
+    point = 0;
+    for (int lead = 0; lead < 4; lead++)
+      for (int offset = -4; offset <= 0; offset++) begin
+        joiner = (5 * point + 2) % 24;
+        sharer = 24'(1 << joiner);
+        key = 10'(10'h380 + point);
+        point++;
+        command = make_command(OP_REASSIGN, page, key);
+        start = edge_now + 6;
+        if (lead > 0)
+          send_fill(other, owner_of(other), 24'h0, 0, 0, start - lead);
+
+        // a fill for the command's own edge is offered with the command
+        if (offset == 0) begin
+          fill = new;
+          fill.page = page;
+          fill.key = key;
+          fill.sharers = sharer;
+          fill.due = start;
+          fill.made = 1;
+          fill.bogus = 0;
+          fill.injection = 0;
+          walker_sharers[int'(page)] = sharers_of(page) | sharer;
+          command.fill = fill;
+          while (edge_now < start - 2)
+            wait_edges(1);
+          send_command(command);
+        end else begin
+          send_fill(page, owner_of(page), sharer, 0, 0, start);
+          while (fill_offered == null || fill_offered.page != page)
+            wait_edges(1);
+          wait_edges(-offset - 1);
+          send_command(command);
+        end
+        wait_command(command);
+        x = history_of(page).list[history_of(page).list.size() - 1];
+        if (x.accepted != command.accepted) begin
+          fail("join sweep: reassignment record not found");
+          return;
+        end
+        $display("join sweep: fill at %0d, other fill %0d ahead: %0d passes to cluster %0d, response after %0d",
+                 offset, lead, x.pass_count[joiner], joiner, x.responded - x.accepted);
+        if (x.pass_count[joiner] == 0)
+          fail($sformatf("join sweep: fill %0d edges from the command, cluster %0d never flushed", offset, joiner));
+        wait_quiet();
+
+        // the next reassignment serves the clusters that the new owner's word holds
+        reassign(page, 10'(key + 10'h040));
+        wait_quiet();
+      end
+  endtask
+
   task automatic test_reassign();
     bit [29:0] pages[$];
+    bit [29:0] edge_pages[$];
+    bit [29:0] join_page;
     bit [29:0] page;
     bit [29:0] other;
     bit [29:0] second;
@@ -1768,9 +1918,14 @@ module rmt_tb;
     end
     for (int k = 0; k < 12; k++)
       boundary_pages.push_back(make_page(k % 4, 80 + k, 16'h0490 + k));
+    for (int k = 0; k < 4; k++)
+      edge_pages.push_back(make_page(k, 104 + k, 16'h04C0 + k));
+    join_page = make_page(2, 109, 16'h04C8);
     fill_delay_min = 1;
     fill_delay_max = 6;
     install(boundary_pages);
+    install(edge_pages);
+    install('{join_page});
     grant_percent = 100;
     install(pages);
     foreach (pages[i])
@@ -1979,6 +2134,9 @@ module rmt_tb;
       fail("register reads missed the settle and flush states");
     busy_sweep();
     reassign_under_fills();
+    response_edge_case(edge_pages);
+    join_sweep(join_page);
+    joined_fills();
   endtask
 
   // response bound with fills after the handshake: a pass is a purge and 64 flushes
@@ -2078,6 +2236,122 @@ module rmt_tb;
       fail($sformatf("fills after the handshake: next reassignment made %0d passes to cluster 2 and %0d to cluster 9",
                      x.pass_count[2], x.pass_count[9]));
     expect_reg(REG_STATUS, 32'h1, 32'h7, "fills after the handshake: idle status");
+  endtask
+
+  // a fill of the page under the new owner, with the old sharer 1 and the new
+  // sharer 5, is accepted lead edges before the command's edge C. where it must
+  // join, the walker gives cluster 5 access at C+1. no fill follows the purge, so
+  // only the sharers recorded by the first final write can give cluster 5 a pass
+  // in the next reassignment
+  task automatic joined_fill_case(int lead, int index, bit must_join, output bit joined);
+    bit [29:0] page;
+    bit [9:0] old_key;
+    bit [9:0] first_key;
+    bit [9:0] second_key;
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
+    command_t command;
+    reassign_t first;
+    reassign_t second;
+    int fill_edge;
+    int fill_seen;
+    int command_edge;
+    string name;
+
+    page = make_page(index % 4, 140 + index, 16'h0A40 + index);
+    first_key = 10'(10'h350 + index);
+    second_key = 10'(10'h3A0 + index);
+    name = $sformatf("joined sharers, fill %0d edges before the command", lead);
+    grant_percent = 0;
+    walker_sharers[int'(page)] = 24'h00_0002;
+    install('{page});
+    old_key = owner_of(page);
+    read_reg(REG_CNT_DROPPED_FILLS, dropped_before);
+
+    // fill at C - lead, command at C
+    command = make_command(OP_REASSIGN, page, first_key);
+    command.old_key = old_key;
+    command.keyed = 1;
+    walker_owner[int'(page)] = first_key;
+    wait_edges(1);
+    fill_edge = edge_now + 2;
+    command_edge = fill_edge + lead;
+    send_fill(page, first_key, 24'h00_0022, 1, 0, fill_edge);
+    fill_seen = -1;
+    while (edge_now < command_edge - 2) begin
+      wait_edges(1);
+      if (fill_seen < 0 && fill_offered == null && fill_queue.size() == 0)
+        fill_seen = edge_now;
+    end
+    command_offered = command;
+    while (edge_now < command_edge + 1) begin
+      wait_edges(1);
+      if (fill_seen < 0 && fill_offered == null && fill_queue.size() == 0)
+        fill_seen = edge_now;
+    end
+    if (fill_seen != fill_edge || command.accepted != command_edge) begin
+      fail($sformatf("%s: fill accepted at %0d and command at %0d, the case needs %0d and %0d", name, fill_seen,
+                     command.accepted, fill_edge, command_edge));
+      wait_command(command);
+      wait_quiet();
+      joined = 0;
+      return;
+    end
+    first = engine_active;
+
+    // the model lets a fill before C join and reach the final write
+    if (lead > 0) begin
+      first.joined |= 24'h00_0022;
+      model_fill(page, first_key, 24'h00_0022, command_edge, 1, 0, 0);
+    end
+    if (must_join)
+      cluster_grant(5, page, first_key);
+
+    wait_command(command);
+    wait_quiet();
+    joined = first.pass_count[5] > 0;
+    $display("%s: command at %0d, response at %0d, %0d passes to cluster 1 and %0d to cluster 5", name, command_edge,
+             first.responded, first.pass_count[1], first.pass_count[5]);
+    if (command.status != STATUS_PRESENT)
+      fail($sformatf("%s: response status %0d, the page was present in a clean set", name, command.status));
+    if (must_join && !joined)
+      fail($sformatf("%s: fill of page %08h with key %0d and sharers 1 and 5 accepted at %0d, command at %0d, response at %0d without a pass to cluster 5",
+                     name, page, first_key, fill_seen, command_edge, first.responded));
+
+    // a fill that did not join was an ordinary fill of another key before the set read
+    if (!joined) begin
+      read_reg(REG_CNT_DROPPED_FILLS, dropped_after);
+      if (dropped_after != dropped_before + 1)
+        fail($sformatf("%s: the fill got no pass and was counted %0d times as a dropped fill", name,
+                       dropped_after - dropped_before));
+    end
+
+    // second reassignment
+    command = make_command(OP_REASSIGN, page, second_key);
+    send_command(command);
+    wait_command(command);
+    second = history_of(page).list[history_of(page).list.size() - 1];
+    if (command.status != STATUS_PRESENT)
+      fail($sformatf("%s: second response status %0d, the page was present in a clean set", name, command.status));
+    if (joined && (second.pass_count[1] == 0 || second.pass_count[5] == 0))
+      fail($sformatf("%s: second reassignment of page %08h made %0d passes to cluster 1 and %0d to cluster 5, the first final write must record both",
+                     name, page, second.pass_count[1], second.pass_count[5]));
+    if (!joined)
+      for (int c = 0; c < CLUSTERS; c++)
+        if (second.pass_count[c] != 0)
+          fail($sformatf("%s: second reassignment of page %08h made a pass to cluster %0d, no fill joined or was kept",
+                         name, page, c));
+    wait_quiet();
+    check_on(index % 4, page, second_key);
+    wait_quiet();
+    expect_code(page, CODE_ALLOW, 0, {name, ": check with the third key after the second response"});
+  endtask
+
+  task automatic joined_fills();
+    bit joined;
+    set_clusters(100, 1, 3, 0, 1);
+    for (int lead = 0; lead <= 6; lead++)
+      joined_fill_case(lead, lead, lead <= 1, joined);
   endtask
 
   task automatic test_fills();
@@ -2949,6 +3223,7 @@ module rmt_tb;
                apb_outcomes[kind][2], apb_outcomes[kind][3]);
     setup_abandoned();
     read_abandoned();
+    refused_setup_sweep();
   endtask
 
   // an arming write whose setup phase the requester abandons at an APB reset, and
@@ -3060,6 +3335,146 @@ module rmt_tb;
     if (abandoned == 0)
       fail("no STATUS read was abandoned at an APB reset");
     $display("reads abandoned at an APB reset: %0d of 7", abandoned);
+  endtask
+
+  // a transfer refused because the core is in reset, set up at R + offset, where R
+  // is the pclk edge at which the APB reset takes effect. the requester has its own
+  // synchronizer and drops the transfer at R. the last completion read ID without
+  // error, so a completion at R shows on apb_slverr and apb_rdata
+  int refused_outcomes[4][3];
+
+  task automatic refused_setup_case(int offset, real fall_phase, bit write);
+    bit [31:0] data;
+    bit error;
+    bit done;
+    bit core_reset_seen;
+    bit [11:0] addr;
+    bit ready_at[int];
+    bit slverr_at[int];
+    bit [31:0] rdata_at[int];
+    int e;
+    int reset_at;
+    int setup_at;
+    int completed;
+    int stage;
+    realtime at;
+    string direction;
+    string name;
+
+    addr = write ? REG_INJ_MASK_LO : REG_ID;
+    direction = "read";
+    if (write)
+      direction = "write";
+    name = $sformatf("refused %s set up at R%0s%0d, presetn falling %0.1f ns after a pclk edge", direction,
+                     offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, fall_phase);
+    read_reg(REG_ID, data);
+
+    // core held in reset
+    at = $realtime + 1.3;
+    while (near_clock_edge(at))
+      at += 0.05;
+    #(at - $realtime);
+    rst_n = 0;
+    while (!core_int_p)
+      @(posedge pclk);
+
+    while (apb_busy)
+      wait (!apb_busy);
+    apb_busy = 1;
+    requester_synchronized = 1;
+    @(posedge pclk);
+    #0.1;
+    e = pedge;
+    reset_at = e + 4;
+    setup_at = reset_at + offset;
+    completed = 0;
+    stage = 0;
+    fork
+      begin
+        @(posedge pclk);
+        #(fall_phase);
+        presetn = 0;
+        #20.1;
+        presetn = 1;
+      end
+    join_none
+
+    // requester just after edge e, samples indexed by the edge that takes them
+    forever begin
+      if (stage == 2 && ready_at[e]) begin
+        completed = e;
+        stage = 3;
+      end else if (stage == 2 && e == reset_at) begin
+        stage = 3;
+      end else if (stage == 1) begin
+        stage = e == reset_at ? 3 : 2;
+      end
+      if (e == setup_at - 1) begin
+        apb_sel = 1;
+        apb_enable = 0;
+        apb_write = write;
+        apb_addr = addr;
+        apb_wdata = 32'hC3A5_0F96;
+        stage = 1;
+      end
+      apb_enable = stage == 2;
+      if (stage == 3)
+        apb_sel = 0;
+      if (e == reset_at + 3)
+        break;
+      @(negedge pclk);
+      ready_at[e + 1] = apb_ready;
+      slverr_at[e + 1] = apb_slverr;
+      rdata_at[e + 1] = apb_rdata;
+      @(posedge pclk);
+      #0.1;
+      e++;
+    end
+    apb_sel = 0;
+    apb_enable = 0;
+    requester_synchronized = 0;
+    apb_busy = 0;
+
+    if (completed != 0 && (!slverr_at[completed] || rdata_at[completed] != 0))
+      fail($sformatf("%s: completed at R%0d with apb_slverr %0d and apb_rdata %08h, expected apb_slverr and zero", name,
+                     completed - reset_at, slverr_at[completed], rdata_at[completed]));
+    if (slverr_at[reset_at + 1] != slverr_at[reset_at] || rdata_at[reset_at + 1] != rdata_at[reset_at])
+      fail($sformatf("%s: apb_slverr %0d and apb_rdata %08h at R+1 after %0d and %08h at R, both must be held", name,
+                     slverr_at[reset_at + 1], rdata_at[reset_at + 1], slverr_at[reset_at], rdata_at[reset_at]));
+    refused_outcomes[offset + 3][completed == 0 ? 2 : completed == reset_at ? 1 : 0]++;
+
+    // abandoned transfer started again
+    while (prst_int || prst_sync2 || prst_sync1 || !presetn)
+      @(posedge pclk);
+    if (completed == 0) begin
+      apb_access(write, addr, 32'hC3A5_0F96, data, error, done, core_reset_seen, 1);
+      if (!done || !error || data != 0)
+        fail($sformatf("%s: the transfer started again after the reset gave done %0d, apb_slverr %0d, apb_rdata %08h",
+                       name, done, error, data));
+    end
+
+    at = $realtime + 1.3;
+    while (near_clock_edge(at))
+      at += 0.05;
+    #(at - $realtime);
+    rst_n = 1;
+    wait_ready();
+    wait_quiet();
+  endtask
+
+  task automatic refused_setup_sweep();
+    real phases[3];
+    phases = '{0.4, 2.5, 4.6};
+    foreach (refused_outcomes[i, j])
+      refused_outcomes[i][j] = 0;
+    for (int offset = -3; offset <= 0; offset++)
+      foreach (phases[k])
+        for (int write = 0; write < 2; write++)
+          refused_setup_case(offset, phases[k], write[0]);
+    for (int offset = -3; offset <= 0; offset++)
+      $display("refused transfer set up at R%0s%0d: %0d completed before R, %0d at R, %0d abandoned", offset < 0 ? "-" : "+",
+               offset < 0 ? -offset : offset, refused_outcomes[offset + 3][0], refused_outcomes[offset + 3][1],
+               refused_outcomes[offset + 3][2]);
   endtask
 
   // both reset pins fall together while a read waits for its completion
@@ -3860,6 +4275,7 @@ module rmt_tb;
       name = "workload";
     case (name)
       "apb_reset": limit_ns = 40000;
+      "reassign": limit_ns = 60000;
       "ecc": limit_ns = 40000;
       "apb_slverr": limit_ns = 60000;
       "reset_cases": limit_ns = 60000;

@@ -457,6 +457,8 @@ package rmt_tb_pkg;
     step_t written;
     bit absent;
     set_t set;
+    word_t word;
+    int count;
     entry = page_of(page);
     fold(entry);
     prior = last_step(entry);
@@ -470,6 +472,17 @@ package rmt_tb_pkg;
     written.key = key;
     written.injection = injection;
     derive(written, stale);
+
+    // a fill of the page still on its way may join instead, and the new owner then keeps its sharers
+    if (entry.fill_hi >= accepted) begin
+      count = written.words.size();
+      for (int k = 0; k < count; k++)
+        if (written.words[k].present) begin
+          word = written.words[k];
+          word.sharers = word.sharers | entry.fill_sharers;
+          written.add(word);
+        end
+    end
     write_id = written.id;
     made_steps.push_back(written);
     absent = 0;
@@ -1265,6 +1278,30 @@ package rmt_tb_pkg;
           return 1;
     end
     return 0;
+  endfunction
+
+  // the new owner's word keeps the sharers of every fill that joined, and a fill that may
+  // instead be applied as an ordinary one adds a second possible word
+  function automatic void record_join(reassign_t x, bit [23:0] sharers, bit certain);
+    step_t written;
+    word_t word;
+    int count;
+    written = null;
+    foreach (x.made[i])
+      if (x.made[i].id == x.write_id)
+        written = x.made[i];
+    if (written == null)
+      return;
+    count = written.words.size();
+    for (int k = 0; k < count; k++)
+      if (written.words[k].present) begin
+        word = written.words[k];
+        word.sharers = word.sharers | sharers;
+        if (certain)
+          written.words[k] = word;
+        else
+          written.add(word);
+      end
   endfunction
 
   // clusters at the response of a reassignment
