@@ -13,6 +13,30 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 global_placement -timing_driven -routability_driven -density 0.60
 
+# An input buffer left far from its pin puts the port's wire on the chip's driver, which the block's timing model
+# cannot describe: inputs whose buffer stood 70 to 146 um away read up to 25 ps off flat timing in the views check
+# (run L5). Each input buffer further than 40 um from its pin moves beside it, and repair_design drives the wire.
+set core [$block getCoreArea]
+set moved 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getName] in {clk pclk}} continue
+  set net [$term getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match "input*" [$inst getName]]} continue
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= [$block micronsToDbu 40]} continue
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $pin_x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $pin_y))}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "input buffers moved beside their pins: $moved"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
