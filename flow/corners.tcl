@@ -182,6 +182,7 @@ proc read_routed {stage} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef
   }
+  add_fast_hold_reference
 }
 
 # A placed stage with estimated parasitics. Before the tree stage (4_cts) clocks are ideal; from it on they are
@@ -257,4 +258,29 @@ proc centre_of {items} {
     incr sy [lindex $item 2]
   }
   return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]]
+}
+
+# The port budgets count from the register nearest the mean clock arrival at every corner loaded. Sign-off loads
+# one corner at a time and takes the register nearest that corner's mean, so with both corners loaded the fast
+# corner's input hold was judged against a register 7.3 ps later than sign-off's (run L5: fab_req_ready[7] at +2.7 ps
+# here, -4.6 ps at sign-off). Each input therefore gets a second hold budget from the register nearest the fast
+# corner's mean, and the earlier of the two binds. Call it after the SDC.
+proc add_fast_hold_reference {} {
+  foreach {clock ports} [list core_clk [concat $::south_inputs $::north_inputs $::west_inputs $::core_scan_in] \
+                           apb_clk [concat $::apb_inputs [get_ports {scan_in[16]}]]] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means fast]
+    set best ""
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name fast]} continue
+      set off [expr {abs([dict get $rising $name fast] - $mean)}]
+      if {$best eq "" || $off < [lindex $best 0]} {
+        set best [list $off $pin]
+      }
+    }
+    set pin [lindex $best 1]
+    set_input_delay 0 -clock $clock -min -add_delay -reference_pin $pin $ports
+    puts [format "fast hold reference of %s: %s, %.1f ps from the fast mean" $clock [get_full_name $pin] [expr {[lindex $best 0] * 1e12}]]
+  }
 }

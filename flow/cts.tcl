@@ -543,6 +543,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/rmt_func.sdc
 set_propagated_clock [all_clocks]
+add_fast_hold_reference
 estimate_parasitics -placement
 
 puts "after the tree"

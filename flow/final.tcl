@@ -27,6 +27,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
 set_propagated_clock [all_clocks]
+add_fast_hold_reference
 report_clock_arrivals core_clk
 report_clock_groups core_clk
 report_clock_arrivals apb_clk

@@ -2,6 +2,7 @@ source flow/corners.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/rmt_func.sdc
+add_fast_hold_reference
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
