@@ -365,3 +365,75 @@ gate-level start should take about 6 s at the speed of the last gate-level
 runs. ``scripts/bench.sh`` keeps its own list of runs, so ``make bench`` does
 not run ``test=reset_cases`` and runs ``test=reset_random`` from zeros. Both
 were run by hand with the binary that ``make bench`` built, and passed.
+
+Run M6: ``signoff run signoff/rmt.toml --only lock,design,bench,mutants,coverage
+-j 8`` on commit 80626f6, whose testbench (commit db99950) answers mutants 6
+and 22 of the repaired RTL and covers the review rows RA1 to RA3. It passed:
+bench 15 of 15 items, 4 checks per cycle, verdicts within 6 cycles, coverage
+99.8% of lines and 99.7% of branches, and 29 of 30 mutants over all modules
+and 19 of 20 in control logic (two proved equivalent and replaced), in 1643 s.
+
+The cases added to ``test=reassign`` and ``test=apb_reset``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Case
+     - What it does
+     - Seen to fail on
+   * - busy across a joined pass
+     - nine reassignments, each held by an uncommitted write, with an old-key
+       fill timed from 1 to 9 edges after the ``STATUS`` read starts, so
+       that the core samples ``STATUS`` on each cycle around the start of
+       the pass that the join adds
+     - mutant 6: "STATUS 00000001 shows no command in progress"
+   * - response edge
+     - port 0 checks the page every cycle under the old and the new key across
+       a reassignment, one page in each slice; the check taken at the response
+       edge must see the new owner
+     - mutant 22: check of page 001305a5 at that edge got deny/1, needs
+       allow/0
+   * - joins across the final write
+     - fills of a page without sharers accepted from 4 edges before the
+       command's edge up to it, some behind 1 to 3 fills of another page of the
+       slice (20 points); the joining cluster must be flushed before the
+       response and served by the next reassignment. Five points give the
+       review's case RA2, in which the join cancels the first final write
+     - a copy whose final write ignores pending joins: "cluster never
+       flushed" at those five points
+   * - joined sharers
+     - a fill of the new owner with sharers 1 and 5 accepted 0 to 6 edges
+       before the command (leads 0 and 1 must join, the others either join or
+       are dropped and counted); a joined cluster must get a pass in the next
+       reassignment, a dropped fill none
+     - an owner register that keeps the walker's joins only: "second
+       reassignment ... made 0 passes to cluster 1 and 0 to cluster 5"
+   * - refused transfer at an APB reset
+     - ``rst_n`` low, a read or a write set up from R-3 to R, with ``presetn``
+       falling at three phases of ``pclk`` (24 cases); a completion carries
+       ``apb_slverr`` and zero data, both held at R+1, and an abandoned
+       transfer completes with ``apb_slverr`` after the reset
+     - ``slverr_q`` and ``rdata_q`` cleared by the reset's early term:
+       "... at R+1 after 1 and 00000000 at R, both must be held"
+
+Each break named in the last column was made in a scratch copy of the RTL
+outside the repository. On the RTL, fills of the new owner accepted 0 to 4
+edges before the command joined and those 5 and 6 edges before were dropped,
+which showed that a walker could give access after the handshake on a dropped
+fill (review row RA4; the walker's rule now asks for a fill accepted after the
+handshake's edge).
+
+The two survivors are listed in ``signoff/pending`` with their causes: 13
+changes only when a register loads within a cycle, and 100 guards against a
+join in a cycle that the engine's states never give one. For 100, a monitored
+copy of all eleven bench runs saw 31 join cycles and 198 decision cycles of
+the final write, none together. Neither cause is proved. The gate-level runs
+of the new cases were not run here; they belong to the full sign-off.
+
+The bench's first-cycle check of ``apb_rdata`` at an APB reset still accepts
+zero as well as the held value, where the interface specification holds both
+outputs at R+1. The refused-transfer case checks the held values for its own
+transfers. A stricter monitor failed in ``test=core_reset`` in test mode, where
+the specification lets the outputs clear at the first edge with the pin low,
+and was not kept. A form for functional mode alone was not run.
