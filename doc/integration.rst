@@ -9,14 +9,15 @@ the north edge, the security processor, the table walker and APB on the west
 edge, and the tester on the east edge. What each pin carries, and the
 protocols and registers behind it, are given in the interface specification.
 
-Release 1.4 (commit 8735fac, run L3) is the current hand-off. It is new base layers built
+Release 1.4 (commit ee7834d, run L7) is the current hand-off. It is new base layers built
 from RTL at 1.125 GHz: release 1.3's function with four repairs (interface
 specification, Reassignment, APB reset, ``apb_rdata`` and ECC injection),
 the three timing changes of release 2.0's RTL freeze (the plan, RTL freeze of
 release 2.0), and release
 1.3's outline, macro places, pins, M7 bands and power grid, whose scripts are
-unchanged. The walker's integration rule for access after a purge is new
-(Integration rules). It has no spare cells. Its views are those of
+unchanged. The walker's integration rules for access after a purge and after
+the reassign command's handshake are new (Integration rules). It has no spare
+cells. Its views are those of
 ``views/``. Its figures are in the README and the run record Release 1.4; the
 figures below that name runs S10 to S13 are those of releases 1.0 to 1.3.
 
@@ -50,8 +51,8 @@ views of the earlier releases are in the same commit: release 1.0's in
 ``views/``, release 1.1's in ``views/eco1/`` and release 1.2's in
 ``views/eco2/``. ``make releases-1`` rebuilds them all in a work tree of that
 commit. The ``views/`` folder of later commits holds release 1.4's views,
-written by ``make views`` from run L2's final database and rebuilt equal by
-run L3; release 2.0, for the
+written by ``make views`` from run L6's final database (commit 80626f6) and
+rebuilt equal by run L7, the sign-off of release 1.4; release 2.0, for the
 1.25 GHz grade, is not released yet.
 
 .. list-table::
@@ -126,6 +127,16 @@ release 1.2's (run S13). Release 1.0's models differed on four
 inputs, by up to 18.5 ps at SS, whose first cells stood 80 to 146 um from their
 pins; ECO 1 put a buffer beside each of the 15 inputs whose first cell stood
 more than 40 um away.
+
+Release 1.4's flow moves each input buffer that stands more than 40 um from
+its pin beside it after placement. On its views (run L7) every port agrees
+within 5 ps at every corner except ``fill_data[40]`` and ``fill_data[41]``,
+whose first cells stand 70 um from their pins, since placement replaced their
+input buffers by wire buffers that the move does not take:
+``fill_data[40]`` differs by up to 9.0 ps at SS, 7.7 ps at TT and 5.7 ps at
+FF, ``fill_data[41]`` by up to 5.5 ps at SS. For both the model is
+pessimistic for setup and optimistic for hold by that much, against a flat
+hold slack of at least 39.1 ps at FF. Output hold agrees within 3.1 ps.
 
 The GDS holds each ``fakeram_256x64`` as an empty cell of that name, because
 the kit's SRAM has no layout. The memory's own layout must be merged in for

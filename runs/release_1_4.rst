@@ -142,14 +142,154 @@ bench 15 of 15 items, coverage 99.6% of lines and 99.4% of branches, mutants
 ``signoff/pending``), the floorplan check at 52.98%, and ``--early`` at both
 grades.
 
+Run L5
+------
+
+Run L5 began the clean ``make signoff 'flow_pin=taskset -c 8-14' FLOW_CORES=7
+THREADS=7`` of commit 00e2bb1 from a fresh clone. Its final database was the
+same file as L4's, and the views equalled the committed ones. The sign-off
+itself stopped at once, since ``--release`` and ``--record`` were given
+together::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Two own scripts failed. The views check put the timing models of 24 inputs at SS
+and 23 at TT and FF (most of ``fill_data[40]`` to ``[63]``, ``chk1_valid`` and
+three of ``fab_req_ready``) up to 24.9 ps from flat timing, against a tolerance
+of 5 ps, and the unintended clock skew read 62.8 ps::
+
+   FAIL views_check: ss: input fill_data[43] setup slack model 221.82 ps, flat 246.68 ps, off by -24.86 ps
+   FAIL views_check: ss: input fill_data[43] hold slack model 184.17 ps, flat 159.66 ps, off by 24.51 ps
+
+Every failing input had its input buffer 70 to 146 um from its pin, placed
+beside the logic that it feeds, so that the chip's driver carried up to
+37.5 fF of wire that the block's model does not describe. A sign-off run of
+its own with ``--record`` was then started on the same build and stopped
+after its timing checks, which failed hold at FF::
+
+   fail hold/func/FF: -0.004623 ns (at least 0), fab_req_ready[7] to u_fabric_if.pending[7]$_SDFF_PP0_/D; 18 of 19308 endpoints miss, by 0.04984 ns in all
+
+The flow had read +2.7 ps on the same path. The port budgets count from the
+register nearest the mean clock arrival at every corner loaded, and the
+flow's sessions load both corners, so its fast corner took a register 7.3 ps
+after the fast mean, where the sign-off, with the fast corner alone, takes
+the one at the mean. A session of the flow with the fast corner alone read
+-4.6 ps on the path. LVS, the macros, the grid, the electrical checks and
+the other timing items had passed when the run was stopped, and DRC had not
+reported.
+
+Two flow changes followed. After global placement each input buffer further
+than 40 um from its pin moves beside it, and repair_design drives the wire
+(commit 7563ea1). The tree, global-route, eco and final stages add to each
+input a second hold budget from the register nearest the fast corner's mean,
+so that the earlier one binds (commit 80626f6).
+
+Run L6
+------
+
+Run L6 took commit 80626f6 from a fresh clone through ``make views
+'flow_pin=taskset -c 0-6' FLOW_CORES=7 THREADS=7`` and built the committed
+views (commit ee7834d). 32 input buffers moved at placement. It placed at
++2.2 ps, read +2.3 ps and +8.4 ps of hold after the tree, +30.8 ps and
++14.7 ps at global route with no overflow, and ended at +11.1 ps of setup and
++3.0 ps of hold after 184 threshold-voltage swaps, with no routing violation,
+55 minutes to GDS. The sign-off's timing checks on it (``--only
+slack,corners,clocks,electrical``) passed with the same +11.1 ps and +3.0 ps.
+
+The views check then passed every port but two::
+
+   FAIL views_check: ss: input fill_data[40] setup slack model 305.92 ps, flat 314.69 ps, off by -8.77 ps
+   FAIL views_check: ss: input fill_data[40] hold slack model 98.92 ps, flat 89.91 ps, off by 9.01 ps
+
+The timing-driven global placement had replaced the input buffers of
+``fill_data[40]`` and ``[41]`` by wire buffers (``wire8542``, ``wire8543``)
+70 um from their pins, and the move takes only buffers named as input
+buffers, so these two were left where they stood. The two stay open in
+``signoff/pending``; moving any buffer that is a pin's only load would take
+them, but needs another layout run. The unintended skew read 60.7 ps against 47 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L4 and L5
+     - L6
+   * - Inputs off flat timing by more than 5 ps (SS, TT, FF)
+     - 24, 23, 23
+     - 2, 1, 1
+   * - Hold at FF, sign-off's timing
+     - -4.6 ps (18 endpoints)
+     - +3.0 ps
+   * - Setup at SS, sign-off's timing
+     - passed (figure not kept)
+     - +11.1 ps
+   * - Unintended clock skew at SS
+     - 62.8 ps
+     - 60.7 ps
+   * - Cell area at the final stage (um2)
+     - 21,052
+     - 21,048
+
+Run L7
+------
+
+Run L7 is the sign-off of release 1.4: ``make signoff 'flow_pin=taskset -c
+0-6' FLOW_CORES=7 THREADS=7 SIGNOFF_FLAGS=--record`` from a fresh clone of
+commit ee7834d with ``build/`` empty. Its final database is the same file as
+L6's, and its views equal the committed ones (check ``rebuilt``). The layout
+took 56 minutes to GDS, the views 5 and the sign-off 51 minutes::
+
+   SIGNOFF PASS rmt: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock item was not applicable at the clone's location, which has no lock
+beside it; CI compares the lock on every run. ``record`` wrote the 15 figures
+of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run L7)
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +11.1 / +139.5 / +186.8 ps
+   * - Hold slack, SS / TT / FF
+     - +11.3 / +4.6 / +3.0 ps
+   * - Port skew, core clock (SS, TT, FF)
+     - 34.6, 34.1, 33.5 ps of 44.5 ps
+   * - Clock slew at register pins, TT
+     - 54.4 ps of 60 ps
+   * - Power at TT, workload
+     - 83.2 mW, 2.3 mW of it leakage
+   * - Static IR drop
+     - 2.21% (15.5 mV)
+   * - Synthesized, placed cells
+     - 59,202, 68,718
+   * - Gate-level runs
+     - 22 of 22 (synthesized and final netlists)
+   * - Mutants
+     - 29 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 99.8%, 99.7%
+
+The own scripts ran after the sign-off. ``x_after_reset``, ``utilization``
+(52.93% at the floorplan), ``slvt_share`` (18.28%), ``m7_bands``,
+``scan_shift`` (17 chains) and the abstract part of ``views_check`` passed.
+``views_check`` failed on ``fill_data[40]`` and ``[41]`` as on L6, with every
+other of the 1,396 port checks a corner within 5 ps, and ``clock_skew`` read
+60.7 ps::
+
+   FAIL clock_skew: unintended skew 60.7 ps at SS exceeds the budget of 47.0 ps
+
+Both are open in ``signoff/pending``, so ``make signoff`` exited with an
+error after the sign-off passed.
+
 What was not run
 ----------------
 
-No ``make signoff`` of release 1.4's RTL has been run to its end: the sign-off
-command has judged only L1's layout, on the layout checks (18 passed, with
-``structure`` failing on the allowance that was then removed), and the own
-scripts ran on L1 only for the clock skew (65.9 ps, over the budget) and the
-SLVT share (18.28%). The gate-level latency table, power, IR drop, the views
-check and the scan shift of release 1.4 are still to come from that run. The
-model runs of Q2 are those of commit 8735fac's models, which commit ece5db8 did
-not change.
+The 1.25 GHz sign-off (``make signoff-1g25``) was not run on release 1.4's
+layout, which is not built for that grade. The own scripts' planted faults
+(``make own-faults``) were not run on L7. A trial of the buffer move that
+takes any buffer that is a pin's only load, which would reach
+``fill_data[40]`` and ``[41]``, was stopped in its flow to leave the machine
+to L7's sign-off, so its effect is not known. The model runs of Q2 are those
+of commit 8735fac's models, which later commits did not change.

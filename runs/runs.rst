@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Runs G0 to G6 take release 1.3's RTL to 800 ps for
-release 2.0. Runs L1 to L3 lay out release 1.4 at 1.125 GHz. Runs T1 to T7 are trials of
+release 2.0. Runs L1 to L7 lay out release 1.4 at 1.125 GHz. Runs T1 to T7 are trials of
 ECO 1 on run S10's final database; their setup and hold figures are the flow's
 own final stage, on its own extraction. Runs U1 to U3 are trials of ECO 2 on
 release 1.1's final database, and V1 to V7 of ECO 3 on theirs. Setup timing is at the SS corner
@@ -435,6 +435,40 @@ parasitics. A dash means that the stage was not reached.
      - 0
      - -
      - 21,052 at the final stage
+     - Release 1.4
+   * - L5
+     - 00e2bb1
+     - final and views from a fresh clone, equal to L4's; the sign-off stopped
+       on its flags, then its own run with ``--record`` stopped after a hold
+       miss at FF
+     - passed at SS (sign-off's timing)
+     - 0
+     - -4.6 (FF, sign-off's timing; +2.7 in the flow)
+     - 0
+     - 0
+     - 21,052 at the final stage
+     - Release 1.4
+   * - L6
+     - 80626f6
+     - final at 1.125 GHz and views, from a fresh clone
+     - +11.1 (+30.8 global route, +2.3 tree, +2.2 placed); sign-off's timing
+       +11.1
+     - 0
+     - +3.0 (FF, sign-off's timing and the flow)
+     - 0
+     - 0
+     - 21,048 at the final stage
+     - Release 1.4
+   * - L7
+     - ee7834d
+     - release 1.4's sign-off from a fresh clone: layout and views equal to
+       L6's, SIGNOFF PASS
+     - +11.1 (sign-off)
+     - 0
+     - +3.0 (FF, sign-off)
+     - 0
+     - 0
+     - 21,048 at the final stage
      - Release 1.4
 
 The protocol model runs have their own record (Protocol models), and so do

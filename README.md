@@ -9,14 +9,14 @@ SEC-DED code. A reassignment engine changes a page's owner on a command from
 the security processor: it blocks the page, purges and flushes it from every
 sharer cluster, waits for the page's earlier writes to commit, and then writes
 the new owner. It is a flat ASAP7 block at SS 0.63 V 100 C, signed off in the
-modes `func` and `shift`: releases 1.0 to 1.3 at 1.125 GHz (889 ps). Release
-1.4, new base layers at 1.125 GHz with four repairs of the RTL, is built but
-not yet signed off, and release 2.0, one layout at both 1.125 GHz and 1.25 GHz
+modes `func` and `shift`: releases 1.0 to 1.3 at 1.125 GHz (889 ps), and
+release 1.4, new base layers at 1.125 GHz with four repairs of the RTL (run
+L7, commit ee7834d). Release 2.0, one layout at both 1.125 GHz and 1.25 GHz
 (800 ps), is in work.
 
-![Routed layout of release 1.4, run L4](runs/pictures/final_l4_small.png)
+![Routed layout of release 1.4, run L7](runs/pictures/final_l7_small.png)
 
-## Release 1.4 (built, not signed off)
+## Release 1.4
 
 Release 1.4 is new base layers built from RTL at 1.125 GHz, with release 1.3's
 outline, macro places, pins, M7 bands and power grid (the floorplan scripts are
@@ -30,52 +30,68 @@ the project's testbench that fails on the RTL before it and passes after it:
   joins and starts no pass. Its sharers, and those of every fill that joined,
   are written with the new owner, so the next reassignment flushes them
   (`doc/interface.rst`, Reassignment; `test=reassign`, fills after the
-  handshake). The protocol models follow the rule, and the earlier rule fails
-  their pass bound (`late-fills-join`, run Q2). The review of the repairs added
-  the joined sharers and the walker's rule for access after a purge
-  (`doc/design_review.rst`, RA1 to RA3).
+  handshake and joined sharers). The protocol models follow the rule, and the
+  earlier rule fails their pass bound (`late-fills-join`, run Q2). The table
+  walker gives access after a purge, and after the command's handshake, only
+  on a fill accepted after it (`doc/design_review.rst`, RA1 and RA4).
 - An APB transfer reaches the core only from its access phase, and never at
   the edge at which an APB reset takes effect, so a write that its requester
   abandons in the setup phase acts once (`test=apb_reset`, abandoned setup
   phase at the first and the third `pclk` edge of the reset).
 - `apb_rdata` loads only at a completion that `apb_ready` shows, so an
-  abandoned read's data never reaches it (`test=apb_reset`, abandoned read; the
-  bench now judges `apb_rdata` in the first cycle of every APB reset).
+  abandoned read's data never reaches it (`test=apb_reset`, abandoned read).
 - A second arming of `INJ_CTRL` that reaches the core as the slice takes the
   first either merges with it or arms the next table write, and no longer
   leaves `INJ_CTRL` armed for good (`test=ecc`, re-arm sweep).
 
-The repairs cost 0.3 points of utilization, which took the floorplan check to
-53.03% against 52% plus or minus one point; the engine's fabric load and the
-walker interface's sharer vectors were then merged (commit ece5db8), which
-gives 52.98% (Open items). The flow builds the layout at 1.125 GHz, and `make
-signoff` runs the sign-off of `signoff/rmt.toml` and the own scripts; the
-1.25 GHz sign-off is `make signoff-1g25`.
+The flow moves each input buffer that stands more than 40 um from its pin
+beside it after placement, so that the timing models describe the ports, and
+repairs input hold against the register nearest the fast corner's mean clock
+arrival as well, as the sign-off takes it (`runs/release_1_4.rst`, runs L5 and
+L6). `make signoff` runs the sign-off of `signoff/rmt.toml` and the own
+scripts; the 1.25 GHz sign-off is `make signoff-1g25`.
 
-Run L4 built the layout and the committed views from a fresh clone of commit
-ece5db8 with the flow settings of the clean sign-off run to come. It placed
-at +2.2 ps, read +7.3 ps after the tree and +40.3 ps at global route with no
-overflow, and ended at +12.9 ps of setup and +2.7 ps of hold on the flow's own
-extraction after 208 threshold-voltage swaps, with no routing violation (66
-minutes to GDS on seven threads, and the views 10 minutes later).
-Before it, run L1 took the first form of the repairs through the flow and
-the sign-off's layout checks, which passed apart from one allowance that the
-repairs had made stale (`runs/release_1_4.rst`). One clean `make signoff` of
-release 1.4 has not been run yet (Open items).
+Run L7 is the sign-off of release 1.4: `make signoff 'flow_pin=taskset -c
+0-6' FLOW_CORES=7 THREADS=7 SIGNOFF_FLAGS=--record` from a fresh clone of
+commit ee7834d with `build/` empty. It built the layout and the views from
+RTL, equal to run L6's, ran the sign-off and then the own scripts:
 
-| Figure | Target | Measured | Run (commit) |
-|---|---|---|---|
-| Bench and design | pass | 15 of 15 items, 4.000 checks a cycle, verdicts within 6 cycles | local CI run (ece5db8) |
-| Coverage | 90% of lines and branches | 99.6% and 99.4% | local CI run (ece5db8) |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | local CI run (ece5db8) |
-| Protocol models | every run as expected | 19 of 19 (`messages-drain` run again after its five-minute limit under load) | Q2 (8735fac models) |
-| Utilization after halos | 52% plus or minus 1 | 52.98% at placement (floorplan check) | local CI run (ece5db8) |
-| Setup at SS, 889 ps, flow's final stage | slack at least 0 | +12.9 ps on the flow's extraction | L4 (ece5db8) |
-| Hold, flow's final stage | slack at least 0 | +2.7 ps on the flow's extraction | L4 (ece5db8) |
-| Layout checks of `signoff` (timing at every corner and mode, slew, port skew, clock slew, IR drop, DRC, LVS and the rest) | pass | passed on run L1's layout, the first form of the repairs, except `structure` on an allowance that the repairs made stale and that was removed: setup +13.8 ps, hold +3.3 ps (FF), 83.4 mW at TT | L1 (d4974e3 with the first repairs) |
-| SLVT share | at most 32% | 18.28% | L1 (d4974e3 with the first repairs) |
-| Unintended clock skew at SS | at most 47 ps (own) | 65.9 ps, over | L1 (d4974e3 with the first repairs) |
-| Complete sign-off | `SIGNOFF PASS` | not run | - |
+    SIGNOFF PASS rmt: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The sign-off passed under the bars of the lock; its lock item was not
+applicable at the clone's location, and `record` wrote `runs/signoff.csv`
+(15 figures). Layout to GDS took 56 minutes, the views 5 and the sign-off 51
+on seven threads. Of the own scripts, `x_after_reset`, `utilization`,
+`slvt_share`, `m7_bands`, `scan_shift` and the abstract part of `views_check`
+passed, and two failed, so `make signoff` exited with an error (Open items):
+`views_check` on `fill_data[40]` and `fill_data[41]` (the models up to 9.0 ps
+from flat timing against 5 ps) and `clock_skew` (60.7 ps against 47 ps).
+
+| Figure | Target | Measured (run L7, commit ee7834d) |
+|---|---|---|
+| Sign-off of `signoff/rmt.toml` | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks |
+| Setup slack, func, SS / TT / FF | at least 0 | +11.1 / +139.5 / +186.8 ps |
+| Setup slack, shift, SS | at least 0 | +7,110.3 ps |
+| Hold slack, SS / TT / FF (both modes) | at least 0 | +11.3 / +4.6 / +3.0 ps |
+| Port skew, core clock, SS | at most 44.5 ps | 34.6 ps |
+| Clock slew at the register pins, TT | at most 60 ps | 54.4 ps |
+| Power at TT, workload | - | 83.2 mW (2.3 mW leakage) |
+| Static IR drop | at most 3% | 2.21% (15.5 mV) |
+| DRC, LVS | pass | 0 violations; LVS passed |
+| Synthesized cells (`size`, at most 72,000) | about 48,000 | 59,202 |
+| Placed cells, cell area | - | 68,718, 9,662.3 um2 |
+| Bench, gate-level runs | pass | 15 of 15 items; 22 of 22 gate-level runs (synthesized and final netlists, four start states each) |
+| Checks per cycle, verdict latency | 4, at most 8 cycles | 4.000, 6 cycles |
+| Coverage, lines and branches | 90% | 99.8%, 99.7% |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 13 and 100) |
+| Utilization after halos (own) | 52% plus or minus 1 | 52.93% at the floorplan |
+| SLVT share (own) | at most 32% | 18.28% |
+| Scan shift (own) | every chain flushed | 17 chains |
+| Views check (own) | every port within 5 ps | all but `fill_data[40]` and `[41]`: up to 9.0 ps at SS, over |
+| Unintended clock skew at SS (own) | at most 47 ps | 60.7 ps, over |
+
+Scripts and patches of the ECOs of releases 1.1 to 1.3, which release 1.4 no
+longer needs, stay at commit 175409c (Releases 1.0 to 1.3).
 
 ## Release 2.0 (in work)
 
@@ -400,7 +416,7 @@ ImageMagick for `make pictures`.
 - `doc/interface.rst`: what is seen at the ports and registers.
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: notes for the chip's integrators: hand-off views, outline, pins, M7 bands, supplies, budgets and the rules at the ports.
-- `views/`: release 1.4's abstract and timing models, generated by `make views` from run L4's final database (commit ece5db8). The views of releases 1.0 to 1.3 are kept at commit 175409c.
+- `views/`: release 1.4's abstract and timing models, generated by `make views` from run L6's final database (commit 80626f6) and rebuilt equal by run L7. The views of releases 1.0 to 1.3 are kept at commit 175409c.
 - `tests/cases/`: the directed reset cases that the testbench reads. No test input is taken from elsewhere, so there is no `tests/fixtures/`.
 - `runs/runs.rst`: the table of runs, with a record of each.
 
@@ -408,29 +424,35 @@ ImageMagick for `make pictures`.
 
 Release 1.4:
 
-- Release 1.4 is not signed off: one clean `make signoff` of the commit that
-  holds its views has not been run yet. Run L4 built the layout and the
-  committed views of commit ece5db8; the sign-off command has judged release
-  1.4's RTL only through CI's checks, and the layout checks only on run L1's
-  layout (`runs/release_1_4.rst`). `make clock-skew` has not been run on L4.
-- The unintended clock skew of the final layout is over the tree plan's
-  budget of 47 ps, so `make clock-skew` fails: 65.9 ps at SS on the layout of
-  run L1 (d4974e3 with the first repairs), from late leaves of slice 0 against early ones of slice 1. The tree
-  steps were planned at the tree stage, where run G5 read 43.2 ps. The row
-  `clock-skew` in `signoff/pending` holds it. Release 1.3's sign-off read
-  93.7 ps.
+- `make clock-skew` fails: the unintended clock skew at SS is 60.7 ps on
+  release 1.4's layout (run L7), over the tree plan's budget of 47 ps, from
+  the late port registers of the fabric interface against early leaves of
+  slice 0. The tree steps were planned at the tree stage, where run G5 read
+  43.2 ps. The row `clock-skew` in `signoff/pending` holds it. The sign-off's
+  own clock checks pass (port skew 34.6 ps of 44.5 ps).
+- `make views-check` fails on two ports: the timing models of
+  `fill_data[40]` and `fill_data[41]` lie up to 9.0 ps (SS), 7.7 ps (TT) and
+  5.7 ps (FF) from flat timing against 5 ps, pessimistic for setup and
+  optimistic for hold, against at least 39.1 ps of flat hold slack at FF (run
+  L7). Timing-driven placement replaced their input buffers by wire buffers
+  70 um away, which the step that moves input buffers beside their pins does
+  not take (row `views-check`; `runs/release_1_4.rst`, run L6).
 - The floorplan check passes at 52.98% after halos, 0.02 points inside its
   band of 52% plus or minus one point (commit ece5db8); synthesis maps the
   identical slices to areas up to 18 um2 apart from one RTL to the next, so a
-  later change can leave the band (`runs/release_1_4.rst`).
-- The bench checks that the sharers of a fill kept after the command's edge
-  are flushed by the next reassignment, but accepts a joined fill's sharers
-  whether or not the final write records them, so the recording of joined
-  sharers (review RA1) has no directed test.
-- Review rows RA2 (a held fill's join cancels the first final write and adds a
-  second pass, which the message model leaves out) and RA3 (a transfer
-  refused at R-1 completes at R under an APB reset) have no directed test;
-  each was seen in the review's own simulation only.
+  later change can leave the band.
+- Mutants 13 and 100 survive (row `bench-mutants`): 13 changes only the time
+  within a cycle at which a register loads, and 100 removes a term that no
+  reachable cycle needs. Their causes are read from the RTL and one monitored
+  simulation, not proved.
+- The walker's rule for access after the command's handshake (review row RA4)
+  is not in the protocol models, whose walker gives access only at its fill's
+  acceptance; the bench case shows the dropped fill but not a walker that
+  breaks the rule.
+- The bench's first-cycle check of `apb_rdata` and `apb_slverr` at an APB
+  reset accepts zero as well as the held value, where the interface
+  specification holds both at R+1; only the refused-transfer case checks the
+  held values (`runs/bench.rst`, run M6).
 
 Release 2.0:
 
@@ -447,15 +469,9 @@ Release 2.0:
 - The floorplan (macro places, channels, pin positions), the power figures at
   1.25 GHz, the spares in the base layers, the views and the sign-off at
   both grades of release 2.0 are not done yet.
-- On release 1.4's RTL the bench lets mutants 6, 13, 22 and control mutant
-  100 survive: 27 of 30 and 19 of 20 caught (local CI run of commit ece5db8).
-  Mutant 100 removes the cancel of a final write by a join in its decision
-  cycle, which no test provokes (review row RA2). The row `bench-mutants` in
-  `signoff/pending` gives each with the cause read from the mutation; none
-  was simulated, and no better test has been written yet. On release 2.0's
-  frozen RTL before the repairs, release 1.3's bench let mutant 106 survive
-  besides 13, 26 and 99 (28 of 30 and 18 of 20, local CI run of commit
-  8be6042).
+- On release 2.0's frozen RTL before the repairs, release 1.3's bench let
+  mutant 106 survive besides 13, 26 and 99 (28 of 30 and 18 of 20, local CI
+  run of commit 8be6042).
 - The planted fault of `make clock-skew` has not been run on a layout that
   passes the check; the check itself was seen to fail on a release 1.0
   database (92.0 ps).
