@@ -1526,13 +1526,30 @@ module rmt_tb;
   // a STATUS read whose core sample moves one edge a step across a fill under the
   // new key while the engine waits for a held write. each fill leaves a sharer
   // for the next command's pass, and the first sharer is given before the loop
+  // a STATUS read whose core sample falls offset edges after a fill of the page, then the
+  // command's end. the setup phase is sampled two pclk edges on, so the fill is timed from
+  // the core edges counted up to then
+  task automatic status_read_across_fill(command_t command, bit [29:0] page, bit [9:0] key, bit [23:0] sharers,
+                                         int offset);
+    int first;
+    @(posedge pclk);
+    first = edge_now + int'($floor(($realtime + 10.0 - core_edge_time) / core_period));
+    send_fill(page, key, sharers, 0, 0, first + offset);
+    @(posedge pclk);
+    engine_read(REG_STATUS, 1);
+    if (apb_setup_edge != first)
+      fail($sformatf("busy sweep: setup sampled at edge %0d, %0d was expected", apb_setup_edge, first));
+    wait_passes();
+    release_holds(page);
+    wait_command(command);
+    wait_quiet();
+  endtask
+
   task automatic busy_sweep();
     bit [29:0] page;
     bit [9:0] key;
     bit [9:0] old_key;
     command_t command;
-    int first;
-    int due;
     page = make_page(1, 96, 16'h04F8);
     install('{page});
     set_clusters(100, 2, 2, 0, 0);
@@ -1547,21 +1564,7 @@ module rmt_tb;
       command = make_command(OP_REASSIGN, page, key);
       send_command(command);
       wait_edges(30);
-
-      // the setup phase is sampled two pclk edges on, so the fill is timed
-      // from the core edges counted up to then
-      @(posedge pclk);
-      first = edge_now + int'($floor(($realtime + 10.0 - core_edge_time) / core_period));
-      due = first + offset;
-      send_fill(page, key, 24'(1 << ((offset + 6) % 24)), 0, 0, due);
-      @(posedge pclk);
-      engine_read(REG_STATUS, 1);
-      if (apb_setup_edge != first)
-        fail($sformatf("busy sweep: setup sampled at edge %0d, %0d was expected", apb_setup_edge, first));
-      wait_passes();
-      release_holds(page);
-      wait_command(command);
-      wait_quiet();
+      status_read_across_fill(command, page, key, 24'(1 << ((offset + 6) % 24)), offset);
     end
 
     // the same read across a fill under the old key, which joins, so that the sample meets the
@@ -1574,17 +1577,7 @@ module rmt_tb;
       command = make_command(OP_REASSIGN, page, key);
       send_command(command);
       wait_passes();
-      @(posedge pclk);
-      first = edge_now + int'($floor(($realtime + 10.0 - core_edge_time) / core_period));
-      send_fill(page, old_key, 24'(1 << (offset + 8)), 0, 0, first + offset);
-      @(posedge pclk);
-      engine_read(REG_STATUS, 1);
-      if (apb_setup_edge != first)
-        fail($sformatf("busy sweep: setup sampled at edge %0d, %0d was expected", apb_setup_edge, first));
-      wait_passes();
-      release_holds(page);
-      wait_command(command);
-      wait_quiet();
+      status_read_across_fill(command, page, old_key, 24'(1 << (offset + 8)), offset);
     end
     set_clusters(80, 8, 30, 0, 1);
   endtask
