@@ -681,8 +681,8 @@ held. The two resets can be asserted in any order and overlap in any way.
      - 20 ns (4 ``pclk`` periods)
      - Resets the APB completer alone. ``apb_ready`` is low from the
        ``pclk`` edge after the reset takes effect until it ends, so an access
-       that the core has served can still complete at the edge at which the
-       reset takes effect, also after its requester has left it. No
+       that the core has served or refused can still complete at the edge at
+       which the reset takes effect, also after its requester has left it. No
        core-domain pin is affected.
 
 The minimum follows from the synchronizers. A change at a reset pin reaches

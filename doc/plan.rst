@@ -392,12 +392,12 @@ memory controllers keep draining, until resume is accepted. The APB side sees
 the core in reset through its ``pclk`` copy and answers core-register accesses
 with an error. The ``pclk`` domain itself is not reset.
 
-An APB reset alone returns the completer to idle. A transfer whose answer from
-the core has already reached the completer still completes at the edge at which
-the reset takes effect, and any other is abandoned. The core keeps running. If
-the request had already crossed, the core side completes it and a write takes
-effect. After the reset the completer starts a new transfer only once its
-synchronized acknowledge is low.
+An APB reset alone returns the completer to idle. A transfer that the core has
+served, or that the completer has refused because it sees the core in reset,
+still completes at the edge at which the reset takes effect, and any other is
+abandoned. The core keeps running. If the request had already crossed, the
+core side completes it and a write takes effect. After the reset the completer
+starts a new transfer only once its synchronized acknowledge is low.
 
 The minimum reset length follows from the synchronizers. A change at a reset
 pin is certain to reach the synchronizer's output within three edges of its
@@ -1262,8 +1262,8 @@ interface specification state:
 * A cluster works on a flush or purge only after its ``fab_ack`` has fallen.
 * The memory controller drops a denied write, so dirty lines of the old owner
   that are written back after C are lost. It treats a check left without a
-  verdict by a core reset as denied and checks a missed write again at a time
-  of its own choosing.
+  verdict by a core reset as not checked, with its tag free, and checks a
+  missed write again at a time of its own choosing.
 
 The message model also bounds the walker to two unanswered misses. The engine
 holding one read-modify-write from its first read to its final write (design
@@ -1276,6 +1276,8 @@ configurations, and liveness is checked only in the bounded drain run, because
 an unbounded run took more than 30 minutes. Neither model covers ECC (an
 uncorrectable set is handled as an absent page), MSHR capacity, rejected
 commands, tags reused against the rule, the APB side or table initialization.
+At a core reset the message model frees the tag of a check left without a
+verdict and drops its write, so checking that write again is not modelled.
 The pipeline model has one port, two pages in the two ways of one set and so no
 eviction, a one-entry fill queue and skid buffer, and a pass that ends at any
 later edge. No fill can wait in its queue through a whole reassignment, so the

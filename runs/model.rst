@@ -565,8 +565,10 @@ The models needed the following rules, which the specification must state.
   never written, and its sharers are written with the new owner. A join would purge the cluster
   that the walker has just given access, and the walker may give it again, so the passes would not
   end (``late-fills-join``).
-* The memory controller drops a denied write, so the old owner's flushed lines are lost, and it
-  treats a check left without a verdict by a core reset as denied. A missed write is checked again.
+* The memory controller drops a denied write, so the old owner's flushed lines are lost. It treats
+  a check left without a verdict by a core reset as not checked, with its tag free, and checks a
+  missed write again at a time of its own choosing. The message model frees the tag and drops that
+  write at the reset, so checking it again is not modelled.
 * The walker never drops a sharer of a page. A sharer may only be dropped after a reassignment that
   purged it, and only if it has not been granted since.
 * The walker accepts at most two unanswered misses (``miss_ready`` low otherwise).
