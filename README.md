@@ -449,6 +449,10 @@ Release 1.4:
   is not in the protocol models, whose walker gives access only at its fill's
   acceptance; the bench case shows the dropped fill but not a walker that
   breaks the rule.
+- At a core reset the message model frees the tag of a check without a
+  verdict and drops its write, so the memory controller's rule of checking
+  such a write again (interface specification, Integration rules) is not in
+  the protocol models.
 - The bench's first-cycle check of `apb_rdata` and `apb_slverr` at an APB
   reset accepts zero as well as the held value, where the interface
   specification holds both at R+1; only the refused-transfer case checks the
