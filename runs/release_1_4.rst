@@ -283,6 +283,18 @@ other of the 1,396 port checks a corner within 5 ps, and ``clock_skew`` read
 Both are open in ``signoff/pending``, so ``make signoff`` exited with an
 error after the sign-off passed.
 
+After the sign-off
+------------------
+
+Commits 0d688f6 and 7821b90 change only the plan, the integration notes, the
+protocol models' run record and the README's open items: the rules for a
+check without a verdict at a core reset and for a refused APB transfer at an
+APB reset now read as the interface specification states them. No input of
+the layout, the views, the bench or the models changed, so L7 stands for
+them. A local run of ``.ci/run`` from a fresh clone of commit 7821b90 with an
+empty home passed in 28.9 minutes, ending with the early sign-off's expected
+partial verdict (4 passed, lock not applicable at the clone's location).
+
 What was not run
 ----------------
 
