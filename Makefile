@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/rmt.toml
 export TMPDIR := /tmp
 
 # The speed grade that the flow builds and the views describe: the core period and the south, north and west port
-# budgets in ps. The layout is built at 1.125 GHz and signed off by signoff/rmt.toml. The 1.25 GHz grade
+# budgets in ps. The layout is built at 1.125 GHz and judged by signoff/rmt.toml. The 1.25 GHz grade
 # (signoff/rmt_1g25.toml: 800, 320, 441, 360) is not closed on it, so make signoff-1g25 stands apart from make signoff.
 export RMT_CLK_PS ?= 889
 export RMT_SOUTH_PS ?= 355

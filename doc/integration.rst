@@ -20,8 +20,13 @@ the reassign command's handshake are new (Integration rules). It has no spare
 cells. Its views are those of
 ``views/``. Its figures are in the README and the run record Release 1.4; the
 figures below that name runs S10 to S13 are those of releases 1.0 to 1.3.
+Release 1.4 is not signed off. It passes the sign-off command, and two of the
+project's own scripts miss in the same run: the views check on
+``fill_data[40]`` and ``fill_data[41]`` (Hand-off files) and the unintended
+clock skew (Open items).
 
-Release 1.3 (commit 175409c, run S13) is the previous hand-off. It is release 1.2
+Release 1.3 (commit 175409c, run S13) is the previous hand-off and the last
+one that is signed off. It is release 1.2
 (the same commit and run) with ECO 3, a fix in the metal layers alone on
 release 1.2's spare cells, and release 1.2 is release 1.1 (commit 0069911,
 runs S11 and S12, which gave the same figures) with ECO 2, which added spare
@@ -52,8 +57,8 @@ views of the earlier releases are in the same commit: release 1.0's in
 ``views/eco2/``. ``make releases-1`` rebuilds them all in a work tree of that
 commit. The ``views/`` folder of later commits holds release 1.4's views,
 written by ``make views`` from run L6's final database (commit 80626f6) and
-rebuilt equal by run L7, the sign-off of release 1.4; release 2.0, for the
-1.25 GHz grade, is not released yet.
+rebuilt equal by run L7, the ``make signoff`` of release 1.4. Release 2.0, for
+the 1.25 GHz grade, is not released yet.
 
 .. list-table::
    :header-rows: 1
@@ -1078,8 +1083,13 @@ items. Those that bear on integration are these:
   counter's increment, rest on 64 random runs of 20,000 cycles.
 - The DRC deck ran on 66 of the die's 330 windows. It also left 29,666
   markers unjudged in 16 rules that stock blocks break too.
-- Clock skew that the tree does not intend remains, 109 ps at SS over all
-  registers on the flow's own extraction (specification, section Clock tree).
+- Clock skew that the tree does not intend is 60.7 ps at SS on release 1.4
+  (run L7), over the budget of 47 ps (specification, section Clock tree at
+  800 ps), from the late port registers of the fabric interface against
+  early leaves of slice 0. Port skew is 34.6 ps of the 44.5 ps allowed.
+- The timing models of ``fill_data[40]`` and ``fill_data[41]`` differ from
+  flat timing by up to 9.0 ps at SS, against the 5 ps of the views check
+  (Hand-off files).
 - One SPEF serves every corner, since the kit's extraction rules hold one RC
   corner, and the timing models carry no internal or switching power.
 

@@ -8,9 +8,9 @@ trackers, one per memory-controller group, and serves 96 cores in 24 clusters.
 
 The tracker is a flat ASAP7 block at 1.125 GHz with about 48,000 standard cells
 and 16 single-port 256x64 SRAMs (``fakeram_256x64``). Its top module is
-``rmt``, signed off as one level named ``rmt`` in the modes ``func`` and
-``shift``. The one sizing parameter is ``SB_DEPTH``, the depth of the
-scoreboard.
+``rmt``, which the sign-off takes as one level named ``rmt`` in the modes
+``func`` and ``shift``. The one sizing parameter is ``SB_DEPTH``, the depth of
+the scoreboard.
 
 The pins, fields, registers and the rules seen at them are given in the
 interface specification. This document describes how the block meets them.

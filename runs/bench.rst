@@ -438,7 +438,7 @@ transfers. A stricter monitor failed in ``test=core_reset`` in test mode, where
 the specification lets the outputs clear at the first edge with the pin low,
 and was not kept. A form for functional mode alone was not run.
 
-After the sign-off of release 1.4, the two busy-sweep loops of ``test=reassign``
+After run L7 of release 1.4, the two busy-sweep loops of ``test=reassign``
 share one task for the timed ``STATUS`` read across a fill. ``make bench`` on
 that testbench passed all eleven runs, with the ``test=reassign`` output the
 same line for line as before; the mutant check was not run again on it.

@@ -76,7 +76,8 @@ ended::
 The own scripts passed for the four-state reset simulation, utilization after
 halos (52.47%), the SLVT share (18.32%), the M7 bands (no shape in a band) and
 the scan shift (17 chains), and the views check failed as in S9 (below), so
-``make signoff`` ended with exit status 1 after the sign-off's pass.
+``make signoff`` ended with exit status 1 after the sign-off's pass, and
+release 1.0 is not signed off.
 
 After the release, the renaming was kept to the tree stage, where the clones
 are made, and the models and the views check read the corner's libraries

@@ -233,11 +233,12 @@ them, but needs another layout run. The unintended skew read 60.7 ps against 47 
 Run L7
 ------
 
-Run L7 is the sign-off of release 1.4: ``make signoff 'flow_pin=taskset -c
-0-6' FLOW_CORES=7 THREADS=7 SIGNOFF_FLAGS=--record`` from a fresh clone of
-commit ee7834d with ``build/`` empty. Its final database is the same file as
-L6's, and its views equal the committed ones (check ``rebuilt``). The layout
-took 56 minutes to GDS, the views 5 and the sign-off 51 minutes::
+Run L7 is the ``make signoff`` of release 1.4, ``make signoff
+'flow_pin=taskset -c 0-6' FLOW_CORES=7 THREADS=7 SIGNOFF_FLAGS=--record`` from
+a fresh clone of commit ee7834d with ``build/`` empty. Its final database is
+the same file as L6's, and its views equal the committed ones (check
+``rebuilt``). The layout took 56 minutes to GDS, the views 5 and the sign-off
+51 minutes::
 
    SIGNOFF PASS rmt: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
@@ -281,10 +282,10 @@ other of the 1,396 port checks a corner within 5 ps, and ``clock_skew`` read
    FAIL clock_skew: unintended skew 60.7 ps at SS exceeds the budget of 47.0 ps
 
 Both are open in ``signoff/pending``, so ``make signoff`` exited with an
-error after the sign-off passed.
+error after the sign-off passed, and release 1.4 is not signed off.
 
-After the sign-off
-------------------
+After run L7
+------------
 
 Commits 0d688f6 and 7821b90 change only the plan, the integration notes, the
 protocol models' run record and the README's open items: the rules for a
@@ -294,6 +295,14 @@ the layout, the views, the bench or the models changed, so L7 stands for
 them. A local run of ``.ci/run`` from a fresh clone of commit 7821b90 with an
 empty home passed in 28.9 minutes, ending with the early sign-off's expected
 partial verdict (4 passed, lock not applicable at the clone's location).
+
+The README and the integration notes called releases 1.0 and 1.4 signed off
+on ``SIGNOFF PASS`` alone. They now state that a release is signed off only
+when the same ``make signoff`` also passes every own script, so releases 1.0
+(run S10, views check on four inputs) and 1.4 (run L7) are not signed off and
+releases 1.1 to 1.3 (runs S12 and S13) are. The plan's opening and a comment
+in the Makefile no longer call the level or the layout signed off. Only
+documents and that comment changed, and no run was made for it.
 
 What was not run
 ----------------

@@ -155,7 +155,8 @@ parasitics. A dash means that the stage was not reached.
      - Release 1.0
    * - S10
      - ef1f7e4, fresh clone
-     - GDS, views and complete sign-off with ``--release``
+     - GDS, views and complete sign-off with ``--release``, SIGNOFF PASS,
+       own views check failed on four inputs, not signed off
      - +8.5
      - 0
      - +3.7
@@ -461,8 +462,9 @@ parasitics. A dash means that the stage was not reached.
      - Release 1.4
    * - L7
      - ee7834d
-     - release 1.4's sign-off from a fresh clone: layout and views equal to
-       L6's, SIGNOFF PASS
+     - release 1.4's ``make signoff`` from a fresh clone: layout and views
+       equal to L6's, SIGNOFF PASS, own views and clock-skew checks failed,
+       not signed off
      - +11.1 (sign-off)
      - 0
      - +3.0 (FF, sign-off)

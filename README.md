@@ -8,11 +8,21 @@ within 8 cycles, at four checks per cycle. The table lives in 16
 SEC-DED code. A reassignment engine changes a page's owner on a command from
 the security processor: it blocks the page, purges and flushes it from every
 sharer cluster, waits for the page's earlier writes to commit, and then writes
-the new owner. It is a flat ASAP7 block at SS 0.63 V 100 C, signed off in the
-modes `func` and `shift`: releases 1.0 to 1.3 at 1.125 GHz (889 ps), and
-release 1.4, new base layers at 1.125 GHz with four repairs of the RTL (run
-L7, commit ee7834d). Release 2.0, one layout at both 1.125 GHz and 1.25 GHz
-(800 ps), is in work.
+the new owner. It is a flat ASAP7 block at SS 0.63 V 100 C with the modes
+`func` and `shift`, built at 1.125 GHz (889 ps).
+
+Releases 1.1 to 1.3 are signed off (runs S12 and S13). Release 1.0 is not
+signed off, because the project's own views check failed on four inputs in
+its run S10. Release 1.4, new base layers with four repairs of the RTL (run
+L7, commit ee7834d), is the current hand-off and is not signed off. It passes
+the `signoff` command, and two of the project's own scripts miss in the same
+run. The views check finds the timing models of `fill_data[40]` and
+`fill_data[41]` up to 9.0 ps from flat timing against 5 ps, because placement
+replaced their input buffers by wire buffers 70 um from the pins, which the
+flow's buffer move does not take. The unintended clock skew is 60.7 ps at SS
+against the 47 ps budget of the clock tree plan, from the late port registers
+of the fabric interface against early leaves of slice 0. Release 2.0, one
+layout at both 1.125 GHz and 1.25 GHz (800 ps), is in work.
 
 ![Routed layout of release 1.4, run L7](runs/pictures/final_l7_small.png)
 
@@ -51,10 +61,11 @@ arrival as well, as the sign-off takes it (`runs/release_1_4.rst`, runs L5 and
 L6). `make signoff` runs the sign-off of `signoff/rmt.toml` and the own
 scripts; the 1.25 GHz sign-off is `make signoff-1g25`.
 
-Run L7 is the sign-off of release 1.4: `make signoff 'flow_pin=taskset -c
-0-6' FLOW_CORES=7 THREADS=7 SIGNOFF_FLAGS=--record` from a fresh clone of
-commit ee7834d with `build/` empty. It built the layout and the views from
-RTL, equal to run L6's, ran the sign-off and then the own scripts:
+Run L7 is the `make signoff` of release 1.4, `make signoff
+'flow_pin=taskset -c 0-6' FLOW_CORES=7 THREADS=7 SIGNOFF_FLAGS=--record` from
+a fresh clone of commit ee7834d with `build/` empty. It built the layout and
+the views from RTL, equal to run L6's, ran the sign-off and then the own
+scripts:
 
     SIGNOFF PASS rmt: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
@@ -329,9 +340,10 @@ pinned to 8 threads: the flow to GDS, the hand-off views, every `signoff`
 check under the release bars, and the project's own scripts. The sign-off
 ended in `SIGNOFF PASS` in both modes at SS, TT and FF, with the committed
 views equal to the ones just built. The own scripts passed except the views
-check, which fails on four input ports (Open items). Every figure below comes
-from S10 unless another run is named, and `runs/release_1_0.rst` records S9,
-which built the committed views, and S10. Runs S8 and S9 gave the same
+check, which fails on four input ports (Open items), so `make signoff` exited
+with status 1. Every figure below comes from S10 unless another run is named,
+and `runs/release_1_0.rst` records S9, which built the committed views, and
+S10. Runs S8 and S9 gave the same
 figures. Commit 1f0dc26, after the release, moved the renaming of cloned
 clock-gate names into the tree stage alone and shared the library reading of
 the views; the tree stage and the views rebuilt from S10's databases came out
@@ -382,12 +394,13 @@ least 512 uncontended checks per pair). The bound is 8.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off:
-only `SIGNOFF PASS` counts as signed off. It also uses OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, the ASAP7 platform of the flow, git for the work tree
-of `make releases-1`, rumur (Debian package) for the protocol models, and
-ImageMagick for `make pictures`.
+The project needs the installed `signoff` command, which is its sign-off. A
+release is signed off when one `make signoff` gives `SIGNOFF PASS` at every
+level and every one of the project's own scripts passes in the same run. The
+project also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
+with `read_slang`, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
+the flow, git for the work tree of `make releases-1`, rumur (Debian package)
+for the protocol models, and ImageMagick for `make pictures`.
 
 ## Commands
 
