@@ -1088,8 +1088,7 @@ items. Those that bear on integration are these:
   800 ps), from the late port registers of the fabric interface against
   early leaves of slice 0. Port skew is 34.6 ps of the 44.5 ps allowed.
 - The timing models of ``fill_data[40]`` and ``fill_data[41]`` differ from
-  flat timing by up to 9.0 ps at SS, against the 5 ps of the views check
-  (Hand-off files).
+  flat timing by more than the views check's 5 ps (Hand-off files).
 - One SPEF serves every corner, since the kit's extraction rules hold one RC
   corner, and the timing models carry no internal or switching power.
 

@@ -74,9 +74,8 @@ applicable at the clone's location, and `record` wrote `runs/signoff.csv`
 (15 figures). Layout to GDS took 56 minutes, the views 5 and the sign-off 51
 on seven threads. Of the own scripts, `x_after_reset`, `utilization`,
 `slvt_share`, `m7_bands`, `scan_shift` and the abstract part of `views_check`
-passed, and two failed, so `make signoff` exited with an error (Open items):
-`views_check` on `fill_data[40]` and `fill_data[41]` (the models up to 9.0 ps
-from flat timing against 5 ps) and `clock_skew` (60.7 ps against 47 ps).
+passed. `views_check` and `clock_skew` failed (the last two rows below, Open
+items), so `make signoff` exited with an error.
 
 | Figure | Target | Measured (run L7, commit ee7834d) |
 |---|---|---|
